@@ -1,0 +1,546 @@
+Chonburi-ALN specification
+==========================
+
+Chonburi-ALN registers each inspection site of the wafer inspection ASIC to
+the layout rendering. For every site it takes a 50 x 50 camera tile and a
+34 x 34 rendered tile, turns both into edge gradients, correlates the 32 x 32
+template gradients against the 48 x 48 image gradients over a 17 x 17 window
+of lags, and sends the best lag with subpixel offsets and its score as one
+64-bit record. The block is ``aligner``, one flat level in IHP SG13G2 at
+133 MHz with ten SRAM macros. There is no hardened partition, so the flat
+timing is the level's own timing.
+
+The ports and registers are specified in the interface document
+(Chonburi-ALN interface). This document gives the function, exactly enough to
+build a bit-exact model from it, and the physical plan.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - unit
+     - clock
+     - function
+   * - ``grad_unit`` (camera)
+     - clk
+     - AXI4-Stream slave for 50-pixel rows, two line buffers in flip-flops,
+       3 x 3 Sobel, magnitude and bin, four gradients packed into each
+       48-bit word, writes into the filling buffer's image macros
+   * - ``grad_unit`` (render)
+     - clk
+     - the same for the 34-pixel template rows, into the template macro
+   * - ``store_ctrl``
+     - clk
+     - buffer states, pairing of camera and render tiles by site tag,
+       framing errors and the ordered error record
+   * - ``row_fetch``
+     - clk
+     - reads the next image row and template row into shadow registers
+   * - ``match_array``
+     - clk
+     - image shift register, template row register, ``PRODUCTS`` lanes and
+       one carry-save adder tree
+   * - ``match_ctrl``
+     - clk
+     - row and lag counters, site start and end, weight shadow load
+   * - ``score_unit``
+     - clk
+     - read-modify-write of the lag scores in the two score macros
+   * - ``peak_unit``
+     - clk
+     - running argmax, neighbour reads, parabola fits, result record
+   * - ``axil_regs``
+     - axil_clk
+     - AXI4-Lite slave, weight tables, control, status
+   * - ``tile_store``
+     - clk
+     - one buffer, three image macros and one template macro
+   * - ``clock_gate``, ``sram_sp_256x48``, ``sram_dp_256x32``
+     -
+     - wrappers of sg13g2_slgcp_1, RM_IHPSG13_1P_256x48_c2_bm_bist and
+       RM_IHPSG13_2P_256x32_c2_bm_bist
+
+The sizing parameter ``PRODUCTS`` (P) is the number of lanes. It is 16 or 32
+and must divide the template width. It is reported in the configuration
+register. At P = 16 a lag takes two cycles, one for each half of the template
+row, and the two half sums are added before the score update.
+
+Gradients
+---------
+
+A tile is sent row by row, top row first, each row from x = 0 upwards. Let
+p(x, y) be the pixel in column x and row y of a tile of width N (50 for the
+camera, 34 for the render stream). A gradient is formed for every interior
+pixel, x and y from 1 to N - 2, and stored at column x - 1 and row y - 1, so
+the camera gives 48 x 48 gradients and the render stream 32 x 32.
+
+.. code-block:: text
+
+   gx = p(x+1,y-1) + 2 p(x+1,y) + p(x+1,y+1) - p(x-1,y-1) - 2 p(x-1,y) - p(x-1,y+1)
+   gy = p(x-1,y+1) + 2 p(x,y+1) + p(x+1,y+1) - p(x-1,y-1) - 2 p(x,y-1) - p(x+1,y-1)
+
+Both lie in -1020 to 1020. The magnitude is ``m = (|gx| + |gy|) >> 3``, which
+lies in 0 to 255 without saturation.
+
+The bin b is a 4-bit orientation over 180 degrees in steps of 11.25 degrees.
+Reversed contrast keeps its bin, so the vector is first folded into the upper
+half plane. It is computed with integer compares only.
+
+#. If gy < 0, or gy = 0 and gx < 0, negate both.
+#. ax = abs(gx), ay = gy, u = min(ax, ay), v = max(ax, ay).
+#. If v = 0 the bin is 0.
+#. Otherwise f is the number of the compares 256 u >= 51 v, 256 u >= 106 v
+   and 256 u >= 171 v that hold (51, 106 and 171 are 256 tan 11.25,
+   22.5 and 33.75 degrees, rounded).
+#. q = f if ay <= ax, else q = 7 - f.
+#. b = q if the folded gx >= 0, else b = 15 - q.
+
+A gradient is stored as 12 bits, the magnitude in bits 7:0 and the bin in
+bits 11:8. Four gradients of one row form a 48-bit word, column 4 k + j in
+bits 12 j + 11 to 12 j.
+
+Matching
+--------
+
+A site correlates the template gradients T(c, r), c and r from 0 to 31, with
+the image gradients I(x, y) over the lags dx and dy from 0 to 16:
+
+.. code-block:: text
+
+   S(dx, dy) = sum over r, c of  w(d) * mT(c, r) * mI(c + dx, r + dy)
+   d = min(e, 16 - e),  e = (bT(c, r) - bI(c + dx, r + dy)) mod 16
+
+S is a 32-bit unsigned number. The weight w(d) is taken from the shadow
+weight table, whose nine entries (d = 0 to 8) each lie in 0 to 64.
+65,025 x 1,024 x 64 = 4,261,478,400 is below 2^32, so the score cannot wrap.
+
+Matching runs three nested loops: template row r from 0 to 31, then dy from
+0 to 16, then dx from 0 to 16. The template row is held for 289 lags. Image
+row r + dy is loaded into the image shift register once for every 17 lags and
+moves one pixel a lag, so lane i multiplies template pixel i by image pixel
+i + dx. A site therefore takes 32 x 289 = 9,248 lag cycles at P = 32, or
+295,936 / P cycles in general.
+
+The lag index is L = 17 dy + dx. The score of lag L lies in the even score
+macro (``u_score_even``) when L is even and in the odd one
+(``u_score_odd``) when L is odd, at address L / 2 (rounded down). Pass r = 0
+writes without reading. Every other pass reads the old score, adds the
+lag's partial sum and writes the result. A lag is revisited only 289 lags
+later, so a read and a write never meet on one address.
+
+Weights
+-------
+
+Each weight is stored encoded as at most two power-of-two terms, so a lane
+multiplies by shift and add (as in "A Design of Low Power MAC Operator with
+Fault Tolerance", its barrel-shift multiplier). A weight register holds
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - meaning
+   * - 2:0
+     - ``shift_a``
+     - exponent of the first term, 0 to 6
+   * - 3
+     - ``enable_a``
+     - the first term is present
+   * - 6:4
+     - ``shift_b``
+     - exponent of the second term, 0 to 6
+   * - 7
+     - ``enable_b``
+     - the second term is present
+   * - 8
+     - ``subtract_b``
+     - the second term is subtracted
+
+The weight value is ``enable_a * 2^shift_a + s * enable_b * 2^shift_b`` with
+s = -1 when ``subtract_b`` is set and +1 otherwise. An encoding is legal when
+both exponents are at most 6 and the value lies in 0 to 64. The largest weight
+is therefore 64, which keeps the score within 32 bits as shown above. A write
+of an illegal encoding is refused (see the interface document).
+
+The default table is cos^2(d x 11.25 degrees) x 64, each entry rounded to the
+nearest value that two terms can encode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - cos^2 x 64
+     - 64.0
+     - 61.6
+     - 54.6
+     - 44.2
+     - 32.0
+     - 19.8
+     - 9.4
+     - 2.4
+     - 0.0
+   * - weight
+     - 64
+     - 62
+     - 56
+     - 48
+     - 32
+     - 20
+     - 9
+     - 2
+     - 0
+   * - encoding
+     - 0x00E
+     - 0x19E
+     - 0x1BE
+     - 0x0CD
+     - 0x00D
+     - 0x0AC
+     - 0x08B
+     - 0x009
+     - 0x000
+
+Lane pipeline
+-------------
+
+Each lane hands its product to the tree in carry-save form, so no lane has a
+carry-propagate adder (as in "A Design of Arithmetic Unit for Supporting
+Kinds of Decimal with Different Precisions", section 3.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - stage
+     - work at P = 32
+   * - M1
+     - bin difference, weight select, partial products of the 8 x 8
+       magnitude product
+   * - M2
+     - magnitude product weighted by shift and add, two carry-save vectors a
+       lane
+   * - T1, T2
+     - carry-save tree, 2 P vectors down to two
+   * - C
+     - carry-propagate add, the lag's partial sum
+   * - X
+     - transport to the score unit beside the score macros
+   * - A
+     - old score plus partial sum; the old score was read two cycles before
+       and captured in a flip-flop beside the macro
+   * - W
+     - write into the even or odd score macro
+
+From the operand registers to the score write is eight cycles. Every SRAM
+output bit goes straight into a flip-flop beside its macro, because the
+macro's clock-to-output at the slow corner leaves little more than a wire in
+the cycle.
+
+Peak and record
+---------------
+
+The peak unit keeps a running argmax of the scores written in pass r = 31.
+A score replaces the best only when it is strictly greater, so ties go to
+the lower lag index. After the last write it reads the four neighbours of the
+best lag, which all lie in the macro of the other parity, and fits a parabola
+on each axis. For the x axis, with s0 the best score, sm = S(dx - 1, dy) and
+sp = S(dx + 1, dy):
+
+.. code-block:: text
+
+   D  = 2 s0 - sm - sp                    (always > 0, see below)
+   n  = 256 (sp - sm) + 257 D
+   q  = floor(n / (2 D))                  (0 to 256)
+   fx = q - 128
+
+fx is the subpixel fraction in 1/256 pixel, which is 256 (sp - sm) / (2 D)
+rounded to the nearest integer with halves rounded upwards. Because ties go
+to the lower index, sm < s0 and sp <= s0, so D > 0 and the fraction lies in
+-128 to +128. The y axis is the same with S(dx, dy - 1) and S(dx, dy + 1).
+
+The integer offsets are ox = dx - 8 and oy = dy - 8. A fraction of +128 does
+not fit 8 signed bits, so it is sent as the next integer offset with -128,
+which is the same position (ox + 1 and fx = -128). The next offset is at most
++8, because a right neighbour exists only for dx up to 15.
+
+A best lag on the window edge (dx of 0 or 16) gets no fit on the x axis. Its
+fraction is 0 and the edge flag of the record is set. The same holds for dy.
+
+.. list-table:: Result record
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - contents
+   * - tdata 7:0
+     - ox, signed
+   * - tdata 15:8
+     - oy, signed
+   * - tdata 23:16
+     - fx, signed, 1/256 pixel
+   * - tdata 31:24
+     - fy, signed, 1/256 pixel
+   * - tdata 63:32
+     - peak score s0
+   * - tuser 0
+     - edge flag, the best lag lies on the window edge on either axis
+   * - tuser 1
+     - tile error flag, tdata is zero
+   * - tuser 4:2
+     - site tag of the pair
+
+Buffers and framing
+-------------------
+
+There are two buffers (``u_store0``, ``u_store1``), each with three image
+macros and one template macro. Each buffer is empty, filling, full or
+matching. Both gradient units write the filling buffer. A buffer becomes
+full only when both units have finished their tiles and reported their last
+macro write done, because a single-port macro cannot take that write and the
+first row read in one cycle. The matcher takes the oldest full buffer. A
+buffer returns to empty after its last row has been read.
+
+.. list-table:: Memory map
+   :header-rows: 1
+   :widths: 35 65
+
+   * - macro
+     - contents and address
+   * - ``u_img0``, ``u_img1``, ``u_img2``
+     - image word w = x / 4 of row y lies in ``u_img(w mod 3)`` at
+       4 y + w / 3 (addresses 0 to 191)
+   * - ``u_tpl``
+     - template word x / 4 of row y at 8 y + x / 4 (addresses 0 to 255)
+   * - ``u_score_even``, ``u_score_odd``
+     - score of lag L at L / 2, port A reads and port B writes
+
+A tile starts with the tile-start bit of ``tuser`` on its first pixel, and
+each row ends with ``tlast`` on its last pixel. The tile-start pixel also
+carries a 3-bit site tag. The upstream numbers its sites and gives the
+camera and the rendered tile of one site the same tag. Tiles pair by tag,
+not by order, so that a lost tile start or a reset of the core cannot pair
+the tiles of two different sites. The rules, for each stream:
+
+* A pixel that arrives while the unit waits for a tile start and that has no
+  tile start is dropped, and the stream's framing error flag is set.
+* A framing error inside a tile (a tile start that is not the first pixel, a
+  row end at any other pixel than the last of a row, or no row end on the
+  last pixel of a row) ends that unit's tile. The tile's pair is dead. One
+  error record with the pair's tag is sent, and the stream's framing error
+  flag is set.
+* A tile whose tag is dead is dropped at its start, or when its pair dies
+  if it has already started. No second record is sent for the same tag.
+* When both units hold a tile and the tags differ, the older tile is
+  dropped, one error record is sent for its tag unless one has been sent
+  already, and the tag mismatch flag is set. Tag t is older than tag u when
+  (u - t) mod 8 lies in 1 to 4.
+* A pair whose tags match and that completes clears the dead tag, so the
+  same tag can return eight sites later.
+
+A unit that has finished its tile holds ``tready`` low until the other unit
+has finished its own and a buffer is free.
+
+Records leave in site order. An error record can only belong to the filling
+buffer, which is younger than every full or matching buffer, so
+``store_ctrl`` holds it in a one-entry queue until every older site has sent
+its record and then sends it. While the queue is full both streams hold
+``tready`` low.
+
+Site timing
+-----------
+
+The steady-state site period is the lag cycles plus a fixed overhead. At
+P = 32 the overhead is the pipeline drain (8), the neighbour reads (4), the
+two parallel divisions (9 steps), the record hand-off and the first row reads
+of the next site, about 30 cycles. The specification's limit is 299 cycles of
+overhead. The next site may start its pass r = 0 only after the peak unit has
+read the neighbours, and only once the result of the previous site has left
+the peak unit, so a stalled result stream stalls matching.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - clock
+     - port
+     - period
+     - notes
+   * - ``clk``
+     - clk
+     - 7.518 ns
+     - 133 MHz, every unit but ``axil_regs``, every macro
+   * - ``axil_clk``
+     - axil_clk
+     - 15.036 ns
+     - 66.5 MHz, the chip divider's output, rising edges on rising edges of
+       ``clk``; a generated clock of ``clk`` divided by 2 at its port
+
+Paths between the two clocks are synchronous and are timed as single-cycle
+paths, with no exception. The chip must deliver the two clock edges at our
+ports within 150 ps of each other in either direction. We add these 150 ps
+to the setup and the hold uncertainty of every path between the two clocks,
+so the block closes with that skew at any sign. The integration notes repeat
+this requirement.
+
+A one-cycle event of ``clk`` could be missed by ``axil_clk``, so counts and
+states cross as levels and events cross as toggles. A toggle receiver copies
+the sender's toggle while either reset is asserted, so a reset of one domain
+alone makes no event.
+
+The weight table has three copies. The nine weight registers are the staging
+table. Writing the commit bit copies it into the live table in one
+``axil_clk`` cycle. Each site start copies the live table into the shadow
+table in the ``clk`` domain, which the lanes read. Every table carries a
+2-bit tag. Tag 0 marks the default table. A commit gives the live table the
+lowest tag from 1 to 3 that differs from both the live and the shadow tag,
+and the shadow copies the tag with the table. The commit is pending while the
+live tag and the shadow tag differ, so a commit that meets a site start on
+one edge stays pending until the next site start.
+
+``rst_n`` and ``axil_rst_n`` are active low and are asserted and released
+synchronously to their own clock by the chip's reset controller. Each is held
+for at least two ``axil_clk`` cycles, so each domain sees the other's reset.
+Only control state is reset. The reset of one domain alone acts as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``rst_n`` low
+     - Neither stream accepts a pixel and the result stream is not valid.
+       Tiles in progress, full buffers, the site in progress, a waiting error
+       record and a record not yet accepted are dropped, the dead tag is
+       cleared, the site count returns to 0, and the shadow table returns to
+       the default table with tag 0. The AXI4-Lite slave keeps working.
+   * - ``axil_rst_n`` low
+     - The AXI4-Lite ports accept nothing, a transfer in progress is dropped,
+       and the staging and live tables, control and status return to their
+       reset values. The core finishes the site in progress with its shadow
+       table, and the next site start loads the default table.
+
+A reset ends at the first rising edge of its clock at which the reset input
+is sampled high. The ports behind it are ready from the cycle after that
+edge.
+
+Modes
+-----
+
+The modes are ``func`` and ``shift``. In ``shift`` both clock ports carry the
+25 MHz scan clock in phase (40 ns). There are eight scan chains. Chain 7
+holds the ``axil_clk`` flip-flops and chains 0 to 6 the ``clk`` flip-flops,
+so no chain mixes clocks. ``scan_en`` selects shift and is the test enable of
+every clock gate. ``scan_mode`` is held at 1 in test and keeps every macro's
+memory enable low. Both are 0 in ``func``.
+
+Clock gates stand on the line buffers and the window registers of each
+gradient unit, on the shadow and operand registers of ``row_fetch`` and
+``match_array``, and on the weight tables. The lanes' pipeline registers
+run on the gated array clock, which stops between sites.
+
+Macro pins
+----------
+
+The bit masks of every macro are tied to all ones, the BIST inputs to zero
+and the DLY inputs to one, as the macro's datasheet asks. A macro never sees
+a read and a write in one cycle on one port.
+
+Floorplan
+---------
+
+The die is the six-vertex L polygon. The north-east notch, 30 % of the width
+by 35 % of the height, belongs to the stage-correction block, so it lies
+outside our die, and the result pins lie on its inner edges. The outline is
+sized so that cells and macros fill 50 % of the L. The macros' pins lie on one
+long edge, on Metal2, and the macros block Metal1 to Metal4, so every macro
+row faces its pin edge to the logic that it serves, and no macro is rotated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - region
+     - contents
+   * - strip 0, south edge
+     - ``u_store0``, pins facing north, with a 100 um gap in the middle for
+       the south pins
+   * - array band
+     - both gradient units at the west end beside the stream pins, row fetch
+       capture flops along both strips' pin edges, the lanes from west to
+       east, the tree converging at the east centre
+   * - strip 1, 60 um below the notch
+     - ``u_store1``, pins facing south, two macros each side of a 100 um gap
+       at x of about 1,250 to 1,350 um, which carries the partial sums, clock
+       and scan north
+   * - north band, west of the notch
+     - ``u_score_even`` and ``u_score_odd`` along the north edge with pins
+       facing south, the AXI4-Lite pins and ``axil_regs`` west of them,
+       ``score_unit`` above the strip 1 gap, ``peak_unit`` at the east end
+       beside the notch and the result pins
+
+.. code-block:: text
+
+    +--------------------------------------------+---------------+
+    | AXI pins | u_score_even   | u_score_odd    |               |
+    | axil_regs       score_unit   peak_unit -> result |  notch  |
+    +-----[ strip 1: u_store1, two macros | gap | two ]----------+
+    | stream pins   grad units   lanes west to east   tree root  |
+    +-----[ strip 0: u_store0, south pin gap in the middle ]-----+
+
+Pins: both input streams on the west edge, the result stream on the notch's
+inner edges, the AXI4-Lite slave on the north edge, clocks, resets and scan on
+the south edge.
+
+Power grid
+----------
+
+Metal1 followpins feed the rows. Metal5 horizontal straps cross each SRAM's
+Metal4 supply pins in a macro grid. TopMetal1 vertical straps are the
+block's supply pins. Nothing of ours lies on TopMetal2, which is the chip's,
+and no strap enters the notch. The chip feeds the block where its TopMetal2
+straps cross our TopMetal1 straps, taken as every 200 um. The static IR drop
+limit of 3 % is the block's own share of the chip's budget.
+
+Sizes and margins
+-----------------
+
+* Lanes. The kit has no full or half adder cell, so a 3:2 counter costs three
+  to five cells and a lane about 800 cells. At P = 32 we expect about 40,000
+  cells with about 8,000 flip-flops, and about 25,000 at P = 16. The first
+  synthesis counts both, and the value nearer 32,000 is kept (see runs/).
+* Score width. 65,025 x 32 x 32 x 64 < 2^32 (above), so 32 bits and a largest
+  weight of 64.
+* Partial sum width. 65,025 x 64 x 32 < 2^27, so the tree and the transport
+  carry 27 bits.
+* Outline. Cells and macros fill 50 % of the L. The L is 0.895 of its bounding
+  box. The ten macros take 0.759 mm2.
+* SRAM read. Clock to output is 5.25 to 5.57 ns at the slow corner and an
+  output drives at most 64 fF, so every output bit is captured beside its
+  macro, with 1.1 to 1.4 ns left for the wire.
+* SRAM hold. Input hold at the slow corner is 0.85 ns on address and enables
+  and 1.08 ns on data (0.34 and 0.42 ns at the fast corner), so those pins
+  get hold buffers after the clock tree.
+* Stream ports. 4.1 ns of the rendered stream's input budget leaves about
+  3.2 ns inside after uncertainty and derates, so every stream input goes
+  into a flip-flop or skid buffer beside its pin, and every stream output
+  comes from a flip-flop.
+* Write paths from the gradient units run up to 2.4 mm along a strip and get
+  a register stage on the way.
