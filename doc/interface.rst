@@ -229,7 +229,7 @@ whole register. There is no protection input.
    * - 0x00C
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0, see text
      - bit 0 ``COMMIT_PENDING`` (RO), bit 1 ``CAM_FRAMING``, bit 2
        ``REN_FRAMING``, bit 3 ``TAG_MISMATCH`` (each sticky, write 1 to
        clear)
@@ -246,7 +246,17 @@ whole register. There is no protection input.
      - bits 8:0 staging weight for the folded bin difference d, encoded as
        in the specification, section Weights
 
-Unused bits read 0. The responses are OKAY (0) and SLVERR (2).
+Unused bits read 0, and a write ignores them. The exponent limit of a weight
+applies to both fields even when a term is disabled. The responses are OKAY
+(0) and SLVERR (2).
+
+``COMMIT_PENDING`` is 1 while the live tag differs from the shadow tag. It is
+not a stored bit, so a reset of one domain alone can leave it at 1. After
+``axil_rst_n`` alone the live table is the default table with tag 0 while the
+shadow may still hold a committed table, so it reads 1 until the next site
+start loads the default table. After ``rst_n`` alone the shadow is the default
+table with tag 0 while the live table may hold a committed one, so it reads 1
+until the next site start loads that table.
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +342,11 @@ Reset values
 While ``rst_n`` is low, ``s_cam_tready``, ``s_ren_tready`` and
 ``m_res_tvalid`` are low. While ``axil_rst_n`` is low, ``s_axil_awready``,
 ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
-``s_axil_rvalid`` are low. Each port is ready from the cycle after the first
-rising edge of its clock at which its reset is sampled high.
+``s_axil_rvalid`` are low. These outputs come from flip-flops, so they fall
+at the first rising edge of their clock at which the reset is sampled low,
+and a transfer offered in the cycle before that edge is dropped. Each port is
+ready from the cycle after the first rising edge of its clock at which its
+reset is sampled high.
 
 Integration
 -----------

@@ -346,10 +346,28 @@ the tiles of two different sites. The rules, for each stream:
   if it has already started. No second record is sent for the same tag.
 * When both units hold a tile and the tags differ, the older tile is
   dropped, one error record is sent for its tag unless one has been sent
-  already, and the tag mismatch flag is set. Tag t is older than tag u when
-  (u - t) mod 8 lies in 1 to 4.
+  already, and the tag mismatch flag is set. The dropped tile's tag becomes
+  the dead tag. Tag t is older than tag u when (u - t) mod 8 lies in 1 to 3.
+  At a distance of 4 the camera tile is taken as the older one.
 * A pair whose tags match and that completes clears the dead tag, so the
   same tag can return eight sites later.
+
+A unit holds a tile from its tile-start pixel until the pair completes or the
+tile is dropped. The pixel that ends a tile with a framing error is dropped
+with it, so a tile start inside a tile does not begin a new tile. The rest of
+a dropped tile is taken and discarded up to its last pixel. Its framing is
+still checked, and an error in it sets the stream's framing flag but sends no
+record, and a framing error ends the discarding, so the unit then waits for a
+tile start. After its own framing error a unit waits for a tile start at once,
+so the rest of that tile arrives as stray pixels. A tile start whose pixel
+also carries ``tlast`` is a framing error of that tile. At a tile start the
+dead tag is checked before the tags of the two units are compared.
+
+Two limits follow from these rules. Only the latest dead tag is kept, so when
+a second pair dies before the late tile of an earlier dead pair arrives, that
+tile is dropped as an older tile and its tag gets a second error record. A
+site whose two tile starts are both lost gets no record at all, and the gap
+shows only in the tags of the records.
 
 A unit that has finished its tile holds ``tready`` low until the other unit
 has finished its own and a buffer is free.

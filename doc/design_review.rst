@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was worked through as a
+concrete case. A second set of cases (rows 10 to 13) came from a later
+reading of the plan and the requirements. The fix column says what the
+specification now requires. The last column names the bench run or flow run
+that shows the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Tiles paired by order never recover. A camera tile without its tile
+       start is dropped, the rendered tile waits, and from then on camera
+       tile N + 1 is matched with rendered tile N without a flag. A core
+       reset in mid-tile does the same.
+     - high
+     - Joint framing rule. A framing error ends the pair, both halves are
+       dropped, one error record is sent and both units wait for a tile
+       start. Rows 10 and 11 extend it with site tags.
+     - bench run ``test=framing``
+   * - 2
+     - The fraction +0.5 does not fit. Scores 1,000,000, 5,000,000 and
+       5,000,000 at dx = 3, 4, 5 give dx = 4 and +128/256, which wraps to
+       -128 in 8 signed bits, one pixel wrong.
+     - high
+     - A fraction of +128 is sent as the next integer offset with -128. The
+       rounding is stated exactly.
+     - model self-test, bench run ``test=peaks``
+   * - 3
+     - A reset of one domain alone clears the sender's toggle, and the other
+       domain sees an event that never happened.
+     - medium
+     - The toggle receiver copies the sender while either reset is asserted.
+       Each reset lasts at least two ``axil_clk`` cycles.
+     - bench runs ``test=core_reset`` and ``test=axil_reset``
+   * - 4
+     - The weight table can be torn. Nine writes take at least 18 ``clk``
+       cycles, and a site start between two of them runs with a table that
+       nobody wrote.
+     - medium
+     - Staging table with a commit bit. A site start copies the live table
+       into the shadow table. ``COMMIT_PENDING`` shows a waiting commit.
+     - bench run ``test=weights``
+   * - 5
+     - The buffer switch can meet the last write. With the render pixel
+       (33, 33) taken at cycle t, the first row read of ``u_tpl`` at t + 1
+       meets the last template write at about t + 5 in a single-port macro.
+     - medium
+     - A buffer is full only when each gradient unit reports its last macro
+       write done.
+     - bench run ``test=workload`` (rendered tile last, matcher idle)
+   * - 6
+     - A rectangular die with a blocked notch keeps the neighbour's area
+       inside ours, and the result pins face our own blockage.
+     - high
+     - The die and core are the six-vertex L. The hand-off LEF leaves the
+       notch free.
+     - floorplan check in CI (``make check-floorplan``)
+   * - 7
+     - The cell budget assumed adder cells that the kit lacks. A lane is
+       about 800 cells, so P = 32 is about 40,000 cells and the first
+       outline starts at 52 to 57 %.
+     - medium
+     - Budgets raised. Cells are counted at P = 16 and 32, the value nearer
+       32,000 is kept, and the outline is derived from it.
+     - runs/synthesis.rst
+   * - 8
+     - The strip 1 gap could not lie under the score unit with a three and
+       one split of the four macros, since the gap lands under the notch.
+     - low
+     - Gap at the two and two split (x of about 1,250 to 1,350 um),
+       ``score_unit`` above it.
+     - placed layout picture in runs/
+   * - 9
+     - The plan quoted address hold for the SRAM data pins. Data hold is
+       1.08 ns at the slow corner, and the read path leaves 1.1 to 1.4 ns
+       for the wire.
+     - low
+     - Figures corrected. Capture flip-flops beside each macro, hold buffers
+       on the data pins.
+     - placed timing at both corners in runs/
+   * - 10
+     - After a framing error the streams can pair tiles of different sites
+       for good. The camera errs in tile N before the rendered tile N has
+       begun, so the camera's next tile N + 1 meets the rendered tile N.
+       A stray camera pixel and a core reset between the two tile starts
+       slip the other way. Counting tiles cannot tell these apart.
+     - high
+     - Each tile start carries a 3-bit site tag. Tiles pair by tag, an
+       older tile is dropped, a dead tag's late tile is dropped, and a
+       record goes out once for each tag.
+     - bench run ``test=framing``
+   * - 11
+     - An error record can overtake the record of an earlier site. Pair
+       N + 1 fails while site N is matching, and its error record leaves
+       thousands of cycles before N's, so the neighbour applies N's offsets
+       to N + 1.
+     - high
+     - Records leave in site order. The error record waits in a one-entry
+       queue behind every older site, both streams stall while it is full,
+       and every record carries its site tag.
+     - bench run ``test=framing``
+   * - 12
+     - Single-cycle crossings have no allowance for skew between the two
+       clock ports. An ``axil_clk`` 200 ps late turns 10 ps of hold slack
+       into -140 ps at the chip level while block sign-off is clean.
+     - medium
+     - The integration rule bounds the port skew to 150 ps in either
+       direction, and the constraints add it to the setup and hold
+       uncertainty between the two clocks.
+     - ``constraints/func.sdc``, sign-off timing in both directions
+   * - 13
+     - ``COMMIT_PENDING`` can clear while the running site uses the old
+       weights. A commit and a site start on one edge give the site the old
+       table, and a site-start toggle then clears the pending flag.
+     - medium
+     - Each table carries a 2-bit tag. A commit picks a tag unlike both the
+       live and the shadow tag, and the commit is pending while those two
+       differ.
+     - bench run ``test=weights`` (commit swept across the site start)
