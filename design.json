@@ -30,7 +30,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=backpressure +seed=1", "+test=core_reset", "+test=axil_reset", "+test=registers", "+test=commit", "+test=peaks", "+test=framing_cam", "+test=framing_ren +seed=2", "+test=framing_pairing"]
   },
   "spec": "doc/plan.rst",
   "model": "model/aligner_model.py",

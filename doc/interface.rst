@@ -190,7 +190,10 @@ Peak and record. ``m_res_tvalid`` stays high until the record is taken, and
 the record does not change meanwhile.
 
 Either input stream may be stalled by us at any time. A unit that has ended
-its tile waits with ``tready`` low for its partner and a free buffer. Both
+its tile waits with ``tready`` low for its partner and a free buffer.
+``tready`` comes from a flip-flop and falls one cycle after the unit stops,
+so up to two pixels can be taken after the stall begins. They are held in
+the unit's input and skid registers and are processed once it goes on. Both
 tiles may end in the same cycle, and the pair then completes as if they had
 ended in either order.
 
