@@ -431,7 +431,23 @@ def edges():
         camera, render = scene_pair(scene, sx, sy, noise=case.rng)
         case.add_pair(camera, render, number)
         case.notes.append("site %d tag %d: shift (%.2f, %.2f)" % (number, number, sx, sy))
+    # saturated blocks put both |gx| and |gy| above 511 at block corners
+    blocks = np.kron(case.rng.integers(0, 2, size=(14, 14)), np.ones((5, 5), dtype=np.int64)) * 255
+    block_x, block_y = 7, 10
+    block_camera = blocks[16 - block_y:16 - block_y + model.CAMERA_WIDTH,
+                          16 - block_x:16 - block_x + model.CAMERA_WIDTH]
+    block_render = blocks[16:16 + model.RENDER_WIDTH, 16:16 + model.RENDER_WIDTH]
+    case.add_pair(block_camera, block_render, len(shifts) + 1)
+    case.notes.append("site %d tag %d: saturated blocks, shift (%d, %d)"
+                      % (len(shifts) + 1, len(shifts) + 1, block_x, block_y))
+    for tile in (block_camera, block_render):
+        gx, gy = model.sobel(tile)
+        require(np.any(np.minimum(np.abs(gx), np.abs(gy)) >= 512),
+                "edges: the block tiles have no gradient with both components above 511")
     case.solve()
+    block = site_of(case, len(shifts) + 1)
+    require((block["dx"], block["dy"]) == (block_x, block_y) and not block["edge"],
+            "edges: the block site found lag %d, %d" % (block["dx"], block["dy"]))
     flat = site_of(case, 0)
     require(flat["score"] == 0 and flat["dx"] == 0 and flat["dy"] == 0 and flat["edge"],
             "edges: constant tiles do not give lag 0 with score 0")
