@@ -674,17 +674,21 @@ def generate():
     return {name: text_of(lines) for name, lines in files.items()}
 
 
-def committed_files():
+def committed_files(generated):
+    # other tests may keep their own inputs beside the case sets, so only the generated folders are swept
+    owned = {name.split("/")[0] for name in generated}
     found = set()
     for folder, _, names in os.walk(ROOT):
         for name in names:
-            found.add(os.path.relpath(os.path.join(folder, name), ROOT).replace(os.sep, "/"))
+            path = os.path.relpath(os.path.join(folder, name), ROOT).replace(os.sep, "/")
+            if path.split("/")[0] in owned:
+                found.add(path)
     return found
 
 
 def check(files):
     problems = []
-    for name in sorted(committed_files() - set(files)):
+    for name in sorted(committed_files(files) - set(files)):
         problems.append("not generated: %s" % name)
     for name, text in sorted(files.items()):
         path = os.path.join(ROOT, name)
@@ -700,7 +704,7 @@ def check(files):
 
 
 def write(files):
-    for name in sorted(committed_files() - set(files)):
+    for name in sorted(committed_files(files) - set(files)):
         os.remove(os.path.join(ROOT, name))
     for name, text in files.items():
         path = os.path.join(ROOT, name)

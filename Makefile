@@ -1,0 +1,116 @@
+OUT ?= build/aligner
+PRODUCTS ?= 16
+THREADS ?= 8
+FUNC_SDC ?= constraints/func.sdc
+export OUT PRODUCTS THREADS FUNC_SDC
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+OPENROAD := openroad -no_init -no_splash -exit
+STAMPS := $(OUT)/stamps
+LOGS := $(OUT)/logs
+REPORTS := $(OUT)/reports
+RTL := $(sort $(wildcard rtl/*.sv))
+
+.PHONY: all synth floorplan scan pdn place report check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: ci ci-function ci-flow model-check function
+
+all: report
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_floorplan.odb
+scan: $(OUT)/3_1_scan.odb
+pdn: $(OUT)/3_2_pdn.odb
+place: $(OUT)/4_place.odb
+report: $(REPORTS)/4_place.rpt
+
+# CONTENT STAMPS
+# A stage reruns when the md5 of its inputs changes, not when a date does,
+# because a fresh checkout dates every source anew while the build folder
+# keeps its checkpoints. A stamp is rewritten only when its sum changes.
+define stamp
+@mkdir -p $(@D) $(LOGS) $(REPORTS)
+@{ md5sum $(filter-out FORCE,$^) | cut -d' ' -f1; echo "$(STAMP_SETTINGS)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+endef
+
+$(STAMPS)/synth.md5: STAMP_SETTINGS = PRODUCTS=$(PRODUCTS)
+$(STAMPS)/synth.md5: design.json flow/synth.tcl flow/synth_report.tcl $(RTL) FORCE
+	$(stamp)
+
+$(STAMPS)/floorplan.md5: STAMP_SETTINGS = FUNC_SDC=$(FUNC_SDC)
+$(STAMPS)/floorplan.md5: $(OUT)/1_synth.v $(OUT)/1_synth.stat.txt flow/common.tcl flow/floorplan.tcl $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(STAMPS)/scan.md5: $(OUT)/2_floorplan.odb flow/common.tcl flow/scan_swap.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/pdn.md5: $(OUT)/3_1_scan.odb flow/common.tcl flow/pdn.tcl FORCE
+	$(stamp)
+
+$(STAMPS)/place.md5: STAMP_SETTINGS = FUNC_SDC=$(FUNC_SDC)
+$(STAMPS)/place.md5: $(OUT)/3_2_pdn.odb flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(STAMPS)/report.md5: STAMP_SETTINGS = FUNC_SDC=$(FUNC_SDC)
+$(STAMPS)/report.md5: $(OUT)/4_place.odb flow/common.tcl flow/report_placed.tcl $(FUNC_SDC) FORCE
+	$(stamp)
+
+# STAGES
+$(OUT)/1_synth.v $(OUT)/1_synth.stat.txt &: $(STAMPS)/synth.md5
+	yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1
+
+$(OUT)/2_floorplan.odb: $(STAMPS)/floorplan.md5
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+$(OUT)/3_1_scan.odb: $(STAMPS)/scan.md5
+	$(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/3_1_scan.log
+
+$(OUT)/3_2_pdn.odb: $(STAMPS)/pdn.md5
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_2_pdn.log
+
+$(OUT)/4_place.odb: $(STAMPS)/place.md5
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/4_place.log
+
+$(REPORTS)/4_place.rpt: $(STAMPS)/report.md5
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report_placed.tcl 2>&1 | tee $(LOGS)/4_report.log
+
+# CHECKS
+check-floorplan: $(OUT)/4_place.odb
+	ODB=$(OUT)/4_place.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# The check must reject a placed database whose score macro was moved into
+# the notch, and name that macro.
+check-floorplan-bad: $(OUT)/4_place.odb
+	@mkdir -p $(OUT)/tests
+	BAD_ODB=$(OUT)/tests/macro_in_notch.odb $(OPENROAD) tests/cases/macro_in_notch.tcl > $(LOGS)/macro_in_notch.log 2>&1
+	! ODB=$(OUT)/tests/macro_in_notch.odb $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1
+	grep -E '^FAIL.*u_score_odd.*notch' $(LOGS)/check_floorplan_bad.log
+
+early: $(OUT)/4_place.odb
+	signoff run signoff/aligner.toml --early $(OUT)/4_place.odb
+
+clean:
+	rm -rf $(OUT)
+
+# MODEL AND FUNCTION
+model-check:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+function:
+	signoff run signoff/aligner.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+
+# CONTINUOUS INTEGRATION
+# The function checks and the flow through placement are independent, so CI runs them side by side.
+ci-function: model-check function
+
+ci-flow: report check-floorplan check-floorplan-bad early
+
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
+
+# OWN CHECKS
+include checks/checks.mk
