@@ -26,7 +26,8 @@ that shows the case.
      - Joint framing rule. A framing error ends the pair, both halves are
        dropped, one error record is sent and both units wait for a tile
        start. Rows 10 and 11 extend it with site tags.
-     - bench run ``test=framing``
+     - bench runs ``test=framing_cam``, ``test=framing_ren`` and
+       ``test=framing_pairing``
    * - 2
      - The fraction +0.5 does not fit. Scores 1,000,000, 5,000,000 and
        5,000,000 at dx = 3, 4, 5 give dx = 4 and +128/256, which wraps to
@@ -34,7 +35,7 @@ that shows the case.
      - high
      - A fraction of +128 is sent as the next integer offset with -128. The
        rounding is stated exactly.
-     - model self-test, bench run ``test=peaks``
+     - model self-test, bench run ``test=peaks`` (``plateaus`` cases)
    * - 3
      - A reset of one domain alone clears the sender's toggle, and the other
        domain sees an event that never happened.
@@ -49,7 +50,7 @@ that shows the case.
      - medium
      - Staging table with a commit bit. A site start copies the live table
        into the shadow table. ``COMMIT_PENDING`` shows a waiting commit.
-     - bench run ``test=weights``
+     - bench run ``test=commit``
    * - 5
      - The buffer switch can meet the last write. With the render pixel
        (33, 33) taken at cycle t, the first row read of ``u_tpl`` at t + 1
@@ -57,7 +58,8 @@ that shows the case.
      - medium
      - A buffer is full only when each gradient unit reports its last macro
        write done.
-     - bench run ``test=workload`` (rendered tile last, matcher idle)
+     - bench run ``test=commit`` (both tiles ending on one edge with the
+       matcher idle), every record checked
    * - 6
      - A rectangular die with a blocked notch keeps the neighbour's area
        inside ours, and the result pins face our own blockage.
@@ -79,7 +81,7 @@ that shows the case.
      - low
      - Gap at the two and two split (x of about 1,250 to 1,350 um),
        ``score_unit`` above it.
-     - placed layout picture in runs/
+     - placed layout picture (``runs/place_p16.rst``)
    * - 9
      - The plan quoted address hold for the SRAM data pins. Data hold is
        1.08 ns at the slow corner, and the read path leaves 1.1 to 1.4 ns
@@ -87,7 +89,7 @@ that shows the case.
      - low
      - Figures corrected. Capture flip-flops beside each macro, hold buffers
        on the data pins.
-     - placed timing at both corners in runs/
+     - placed timing (``runs/place_p16.rst``); routed timing is not run yet
    * - 10
      - After a framing error the streams can pair tiles of different sites
        for good. The camera errs in tile N before the rendered tile N has
@@ -98,7 +100,7 @@ that shows the case.
      - Each tile start carries a 3-bit site tag. Tiles pair by tag, an
        older tile is dropped, a dead tag's late tile is dropped, and a
        record goes out once for each tag.
-     - bench run ``test=framing``
+     - bench run ``test=framing_pairing``
    * - 11
      - An error record can overtake the record of an earlier site. Pair
        N + 1 fails while site N is matching, and its error record leaves
@@ -108,7 +110,8 @@ that shows the case.
      - Records leave in site order. The error record waits in a one-entry
        queue behind every older site, both streams stall while it is full,
        and every record carries its site tag.
-     - bench run ``test=framing``
+     - bench runs ``test=framing_cam`` and ``test=framing_ren`` (error
+       records behind a matching site)
    * - 12
      - Single-cycle crossings have no allowance for skew between the two
        clock ports. An ``axil_clk`` 200 ps late turns 10 ps of hold slack
@@ -126,4 +129,4 @@ that shows the case.
      - Each table carries a 2-bit tag. A commit picks a tag unlike both the
        live and the shadow tag, and the commit is pending while those two
        differ.
-     - bench run ``test=weights`` (commit swept across the site start)
+     - bench run ``test=commit`` (commit swept across the site start)

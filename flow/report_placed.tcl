@@ -17,6 +17,7 @@ tee -file $report -append {report_worst_slack -max -digits 3}
 tee -file $report -append {report_tns -max -digits 3}
 tee -file $report -append {report_worst_slack -min -digits 3}
 tee -file $report -append {report_tns -min -digits 3}
+tee -file $report -append {report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 3}
 tee -file $report -append {report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 3}
 tee -file $report -append {report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} -digits 3}
 

@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at the
+slow corner, hold is the worst hold slack at the fast corner. Each run has
+its record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis, P = 32
+     - b5f0d62
+     - synthesis
+     - +1.320
+     - 0
+     - not run
+     - not run
+     - not run
+     - 0.952 mm2 cells
+     - synthesis.rst
+   * - first synthesis, P = 16 (kept)
+     - b5f0d62
+     - synthesis
+     - +1.254
+     - 0
+     - not run
+     - not run
+     - not run
+     - 0.689 mm2 cells
+     - synthesis.rst
+   * - placement, P = 32
+     - a9e15b1
+     - placement
+     - -0.218
+     - -0.616
+     - -0.648, before the tree
+     - 509 (trial global route)
+     - not run
+     - 3.682 mm2 L
+     - floorplan.rst
+   * - placement, P = 16
+     - a9e15b1
+     - placement
+     - -0.113
+     - -1.652
+     - -0.654, before the tree
+     - not run
+     - not run
+     - 3.126 mm2 L
+     - place_p16.rst

@@ -1,0 +1,96 @@
+# Chonburi-ALN
+
+Chonburi-ALN is the edge-gradient design-to-image aligner of the wafer
+inspection ASIC. For every inspection site it turns a 50 x 50 camera tile and
+a 34 x 34 rendered layout tile into Sobel gradients, correlates the template
+against the image over a 17 x 17 window of lags with a squared-cosine weight
+of the orientation difference, and sends the best lag with 8-bit subpixel
+offsets and the peak score as one 64-bit AXI4-Stream record. It is one flat
+block, `aligner`, in IHP SG13G2 at 133 MHz, with ten SRAM macros on an
+L-shaped outline. The design is **not signed off yet**.
+
+![placed aligner at PRODUCTS = 16](runs/place_p16/layout_small.png)
+
+## Targets and results
+
+Figures come from the run named in each row (records in `runs/`). The flow
+has reached placement; clock tree, routing and sign-off have not been run.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | placed WNS -0.113 ns, TNS -1.652 ns (ideal clocks) | placement P = 16, a9e15b1 |
+| AXI4-Lite clock | 66.5 MHz | placed WNS +1.025 ns (ideal clocks) | placement P = 16, a9e15b1 |
+| trial netlist timing | placed WNS no worse than -0.38 ns | -0.113 ns, met | placement P = 16, a9e15b1 |
+| products per cycle | 16 to 32 | 16 (the value nearer 32,000 cells) | bench workload, aa4586a |
+| site overhead | under 300 cycles | 18,525 - 18,496 = 29 cycles | bench workload, aa4586a |
+| cells | about 32,000 | 34,186 without buffers and ties, 47,776 placed | synthesis and placement P = 16 |
+| starting utilization of the L | 50 % | 52.9 % placed | placement P = 16, a9e15b1 |
+| outline | L, notch 30 % x 35 % north-east | die 2,685.12 x 1,300.32 um, notch 805.44 x 453.60 um | placement P = 16, a9e15b1 |
+| SRAM outputs | straight into a flip-flop | 448 of 448 nets | placement P = 16, a9e15b1 |
+| uncertainty, port budgets, modes | as the locked limits | `signoff --early` passes sdc, constrained, exceptions | CI, a9e15b1 |
+| static IR drop | 3 % per rail | not run | |
+| DRC, LVS, antennas | clean | not run | |
+
+Timing is flat: `aligner` has no hardened partition, so the timing that the
+sign-off command reports is the block's flat timing.
+
+## Status
+
+Closed:
+
+* Specification, interface and review table (`doc/`).
+* Bit-exact reference model and generated cases (`model/`, `tests/cases/`).
+* Full-size RTL (`rtl/`) and the self-checking testbench (`tb/`): ten runs
+  pass, coverage passes and 49 of 50 mutants are caught. The survivor holds a
+  store's template read enable at 1, which only repeats reads of the address
+  already held, so no output can show it.
+* Constraints for the `func` and `shift` modes, synthesis, floorplan on the
+  L, power grid, scan insertion (eight chains, chain 7 on `axil_clk`) and
+  placement, with the floorplan check in CI.
+
+Open:
+
+* Clock trees, post-tree repair, routing, GDS and a full sign-off run.
+* The reset path from `rst_n` to the peak unit is the worst placed path
+  (`runs/place_p16.rst`).
+* The project's own scan shift, four-state reset and clock checks.
+
+## Tools
+
+The project needs the `signoff` command of this machine, which is its
+sign-off: only its SIGNOFF PASS counts as signed off. It also needs Yosys
+with read_slang, OpenROAD, Verilator, Python 3 with NumPy, GNU make and the
+IHP SG13G2 kit in `$PDK_ROOT`.
+
+## Commands
+
+The test command is `make ci`, which `.ci/run` calls on a clean clone. It
+checks the model and its cases, runs `signoff run signoff/aligner.toml
+--only lock,design,bench,coverage,mutants`, takes the design through
+placement, runs `signoff run --early` on the placed database and holds it to
+the floorplan and scan targets (`make check-floorplan`, and
+`make check-floorplan-bad`, which must see that check fail).
+
+| command | what it does |
+|---|---|
+| `make place` | synthesis, floorplan, scan flops, power grid, placement into `build/aligner` |
+| `make report` | placed timing, utilization and layout picture |
+| `make early` | `signoff run --early` on the placed database |
+| `make function` | the sign-off command's function checks |
+| `python3 model/gen_cases.py` | regenerates `tests/cases/` |
+
+Each stage reruns only when the content of its inputs changes.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification (`plan.rst`), interface, integration notes, design review |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level testbench |
+| `model/` | reference model and case generator |
+| `tests/cases/` | generated cases and the floorplan check's bad input |
+| `constraints/` | one SDC for each mode |
+| `flow/` | Yosys and OpenROAD scripts, one for each stage |
+| `signoff/` | sign-off configuration and the locked limits |
+| `runs/` | run table and records |
