@@ -470,9 +470,10 @@ every clock gate. ``scan_mode`` is held at 1 in test and keeps every macro's
 memory enable low. Both are 0 in ``func``.
 
 Clock gates stand on the line buffers and the window registers of each
-gradient unit, on the shadow and operand registers of ``row_fetch`` and
-``match_array``, and on the weight tables. The lanes' pipeline registers
-run on the gated array clock, which stops between sites.
+gradient unit, on the shadow registers of ``row_fetch``, on the image,
+template and lane registers of ``match_array``, on the read capture flops of
+each store, and on the staging, live and shadow weight tables. The lanes'
+pipeline registers run on the gated array clock, which stops between sites.
 
 Macro pins
 ----------
