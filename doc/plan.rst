@@ -459,6 +459,15 @@ A reset ends at the first rising edge of its clock at which the reset input
 is sampled high. The ports behind it are ready from the cycle after that
 edge.
 
+``rst_n`` must reach every control flip-flop of the core, across the whole
+die, within half a period of its input budget. It is therefore registered
+once beside its pin, and the core's control state takes the registered copy,
+one cycle later than the input. The stream handshake flip-flops (``tready``
+of both inputs, their input and skid registers, and ``m_res_tvalid``) take
+``rst_n`` itself, so the ports follow the reset exactly as stated above. The
+core is still in reset in the first cycle in which the ports are ready, and a
+pixel taken in that cycle waits in its input register until the next.
+
 Modes
 -----
 

@@ -51,6 +51,16 @@ module aligner #(
     // chains are stitched after synthesis
     assign scan_out = '0;
 
+    // CORE RESET
+    // The core's control state takes rst_n from one flop at the pin, a cycle late, so that the
+    // reset has a whole cycle to cross the die. The stream handshake flops keep rst_n itself,
+    // so the ports still follow it at once.
+    logic core_rst_n;
+
+    always_ff @(posedge clk) begin
+        core_rst_n <= rst_n;
+    end
+
     // GRADIENT UNITS
     logic        stream_allow;
     logic        cam_drop;
@@ -84,7 +94,8 @@ module aligner #(
         .WIDTH (50)
     ) u_cam (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (core_rst_n),
+        .port_rst_n    (rst_n),
         .scan_en       (scan_en),
         .s_tdata       (s_cam_tdata),
         .s_tvalid      (s_cam_tvalid),
@@ -111,7 +122,8 @@ module aligner #(
         .WIDTH (34)
     ) u_ren (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (core_rst_n),
+        .port_rst_n    (rst_n),
         .scan_en       (scan_en),
         .s_tdata       (s_ren_tdata),
         .s_tvalid      (s_ren_tvalid),
@@ -152,7 +164,7 @@ module aligner #(
 
     store_ctrl u_store_ctrl (
         .clk                 (clk),
-        .rst_n               (rst_n),
+        .rst_n               (core_rst_n),
         .cam_start           (cam_start),
         .cam_start_tag       (cam_start_tag),
         .cam_error           (cam_error),
@@ -267,7 +279,7 @@ module aligner #(
 
     row_fetch u_row_fetch (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (core_rst_n),
         .scan_en          (scan_en),
         .image_request    (image_request),
         .image_row        (image_row),
@@ -291,7 +303,7 @@ module aligner #(
         .PRODUCTS (PRODUCTS)
     ) u_match_ctrl (
         .clk              (clk),
-        .rst_n            (rst_n),
+        .rst_n            (core_rst_n),
         .scan_en          (scan_en),
         .site_ready       (site_ready),
         .site_buffer      (site_buffer),
@@ -361,7 +373,7 @@ module aligner #(
 
     score_unit u_score_unit (
         .clk                (clk),
-        .rst_n              (rst_n),
+        .rst_n              (core_rst_n),
         .lag_valid          (lag_valid),
         .lag_index          (lag_index),
         .lag_first          (lag_first),
@@ -416,7 +428,8 @@ module aligner #(
 
     peak_unit u_peak_unit (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (core_rst_n),
+        .port_rst_n        (rst_n),
         .site_start        (site_start),
         .site_tag          (site_tag),
         .score_valid       (score_valid),
@@ -446,7 +459,7 @@ module aligner #(
     ) u_axil_regs (
         .axil_clk            (axil_clk),
         .axil_rst_n          (axil_rst_n),
-        .rst_n               (rst_n),
+        .rst_n               (core_rst_n),
         .scan_en             (scan_en),
         .s_axil_awaddr       (s_axil_awaddr),
         .s_axil_awvalid      (s_axil_awvalid),

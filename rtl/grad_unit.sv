@@ -4,6 +4,7 @@ module grad_unit #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,     // raw reset for the handshake flops
     input  logic        scan_en,
 
     input  logic [7:0]  s_tdata,
@@ -76,7 +77,7 @@ module grad_unit #(
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n) begin
             in_valid <= 1'b0;
             skid_valid <= 1'b0;
             s_tready <= 1'b0;

@@ -2,6 +2,7 @@
 module peak_unit (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,     // raw reset for the result valid flop
     input  logic        site_start,
     input  logic [2:0]  site_tag,
     input  logic        score_valid,
@@ -301,18 +302,20 @@ module peak_unit (
 
     // RESULT STREAM
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n) begin
             m_res_tvalid <= 1'b0;
+        end else if (record_load || error_taken) begin
+            m_res_tvalid <= 1'b1;
+        end else if (m_res_tready) begin
+            m_res_tvalid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
             site_count <= 16'd0;
-        end else begin
-            if (record_load || error_taken) begin
-                m_res_tvalid <= 1'b1;
-            end else if (m_res_tready) begin
-                m_res_tvalid <= 1'b0;
-            end
-            if (m_res_tvalid && m_res_tready) begin
-                site_count <= site_count + 16'd1;
-            end
+        end else if (m_res_tvalid && m_res_tready) begin
+            site_count <= site_count + 16'd1;
         end
     end
 
