@@ -311,10 +311,21 @@ module peak_unit (
         end
     end
 
+    // the count follows the handshake a cycle late, so m_res_tready only meets one gate before a flop here
+    logic record_taken;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            record_taken <= 1'b0;
+        end else begin
+            record_taken <= m_res_tvalid & m_res_tready;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             site_count <= 16'd0;
-        end else if (m_res_tvalid && m_res_tready) begin
+        end else if (record_taken) begin
             site_count <= site_count + 16'd1;
         end
     end
