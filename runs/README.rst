@@ -58,3 +58,13 @@ its record beside this file.
      - not run
      - 3.126 mm2 L
      - place_p16.rst
+   * - placement after the reset and count fixes, P = 16
+     - 46930cd
+     - placement
+     - +0.801
+     - 0
+     - -0.644, before the tree
+     - not run
+     - not run
+     - 3.126 mm2 L
+     - place_p16_fixed.rst

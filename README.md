@@ -9,7 +9,7 @@ offsets and the peak score as one 64-bit AXI4-Stream record. It is one flat
 block, `aligner`, in IHP SG13G2 at 133 MHz, with ten SRAM macros on an
 L-shaped outline. The design is **not signed off yet**.
 
-![placed aligner at PRODUCTS = 16](runs/place_p16/layout_small.png)
+![placed aligner at PRODUCTS = 16](runs/place_p16_fixed/layout_small.png)
 
 ## Targets and results
 
@@ -18,16 +18,16 @@ has reached placement; clock tree, routing and sign-off have not been run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | placed WNS -0.113 ns, TNS -1.652 ns (ideal clocks) | placement P = 16, a9e15b1 |
-| AXI4-Lite clock | 66.5 MHz | placed WNS +1.025 ns (ideal clocks) | placement P = 16, a9e15b1 |
-| trial netlist timing | placed WNS no worse than -0.38 ns | -0.113 ns, met | placement P = 16, a9e15b1 |
-| products per cycle | 16 to 32 | 16 (the value nearer 32,000 cells) | bench workload, aa4586a |
-| site overhead | under 300 cycles | 18,525 - 18,496 = 29 cycles | bench workload, aa4586a |
-| cells | about 32,000 | 34,186 without buffers and ties, 47,776 placed | synthesis and placement P = 16 |
-| starting utilization of the L | 50 % | 52.9 % placed | placement P = 16, a9e15b1 |
-| outline | L, notch 30 % x 35 % north-east | die 2,685.12 x 1,300.32 um, notch 805.44 x 453.60 um | placement P = 16, a9e15b1 |
-| SRAM outputs | straight into a flip-flop | 448 of 448 nets | placement P = 16, a9e15b1 |
-| uncertainty, port budgets, modes | as the locked limits | `signoff --early` passes sdc, constrained, exceptions | CI, a9e15b1 |
+| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | placed WNS +0.801 ns, TNS 0 (ideal clocks) | placement P = 16, 46930cd |
+| AXI4-Lite clock | 66.5 MHz | placed WNS +3.238 ns (ideal clocks) | placement P = 16, 46930cd |
+| trial netlist timing | placed WNS no worse than -0.38 ns | +0.801 ns, met (-0.113 ns before the reset and count fixes) | placement P = 16, 46930cd |
+| products per cycle | 16 to 32 | 16 (the value nearer 32,000 cells) | bench workload, 46930cd |
+| site overhead | under 300 cycles | 18,525 - 18,496 = 29 cycles | bench workload, 46930cd |
+| cells | about 32,000 | 34,186 without buffers and ties at b5f0d62, 48,235 placed | synthesis and placement P = 16, 46930cd |
+| starting utilization of the L | 50 % | 53.0 % placed | placement P = 16, 46930cd |
+| outline | L, notch 30 % x 35 % north-east | die 2,685.12 x 1,300.32 um, notch 805.44 x 453.60 um | placement P = 16, 46930cd |
+| SRAM outputs | straight into a flip-flop | 448 of 448 nets | placement P = 16, 46930cd |
+| uncertainty, port budgets, modes | as the locked limits | `signoff --early` passes sdc, constrained, exceptions | early run on the placed database, 46930cd |
 | static IR drop | 3 % per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -51,8 +51,6 @@ Closed:
 Open:
 
 * Clock trees, post-tree repair, routing, GDS and a full sign-off run.
-* The reset path from `rst_n` to the peak unit is the worst placed path
-  (`runs/place_p16.rst`).
 * The project's own scan shift, four-state reset and clock checks.
 
 ## Tools
