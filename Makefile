@@ -14,7 +14,7 @@ LOGS := $(OUT)/logs
 REPORTS := $(OUT)/reports
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all synth floorplan scan pdn place report check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: all synth floorplan scan pdn place report cts route final signoff check-floorplan check-floorplan-bad early clean FORCE
 .PHONY: ci ci-function ci-flow model-check function
 
 all: report
@@ -25,6 +25,9 @@ scan: $(OUT)/3_1_scan.odb
 pdn: $(OUT)/3_2_pdn.odb
 place: $(OUT)/4_place.odb
 report: $(REPORTS)/4_place.rpt
+cts: $(OUT)/5_cts.odb
+route: $(OUT)/6_route.odb
+final: $(OUT)/6_final.gds
 
 # CONTENT STAMPS
 # A stage reruns when the md5 of its inputs changes, not when a date does,
@@ -58,6 +61,17 @@ $(STAMPS)/report.md5: STAMP_SETTINGS = FUNC_SDC=$(FUNC_SDC)
 $(STAMPS)/report.md5: $(OUT)/4_place.odb flow/common.tcl flow/report_placed.tcl $(FUNC_SDC) FORCE
 	$(stamp)
 
+$(STAMPS)/cts.md5: STAMP_SETTINGS = FUNC_SDC=$(FUNC_SDC)
+$(STAMPS)/cts.md5: $(OUT)/4_place.odb flow/common.tcl flow/timing.tcl flow/cts.tcl $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(STAMPS)/route.md5: STAMP_SETTINGS = FUNC_SDC=$(FUNC_SDC)
+$(STAMPS)/route.md5: $(OUT)/5_cts.odb flow/common.tcl flow/timing.tcl flow/route.tcl $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(STAMPS)/final.md5: $(OUT)/6_route.odb flow/common.tcl flow/final.tcl flow/stream_gds.py FORCE
+	$(stamp)
+
 # STAGES
 $(OUT)/1_synth.v $(OUT)/1_synth.stat.txt &: $(STAMPS)/synth.md5
 	yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1
@@ -76,6 +90,26 @@ $(OUT)/4_place.odb: $(STAMPS)/place.md5
 
 $(REPORTS)/4_place.rpt: $(STAMPS)/report.md5
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report_placed.tcl 2>&1 | tee $(LOGS)/4_report.log
+
+$(OUT)/5_cts.odb: $(STAMPS)/cts.md5
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
+
+$(OUT)/6_route.odb: $(STAMPS)/route.md5
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
+
+$(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.gds &: $(STAMPS)/final.md5
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+	klayout -b -r flow/stream_gds.py -rd out=$(OUT) 2>&1 | tee $(LOGS)/6_gds.log
+
+# SIGN-OFF
+# The configuration names the databases under build/aligner, so sign-off
+# always builds there.
+signoff:
+	$(MAKE) final OUT=build/aligner
+	status=0; \
+	signoff run signoff/aligner.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k own-checks OUT=build/aligner || status=1; \
+	exit $$status
 
 # CHECKS
 check-floorplan: $(OUT)/4_place.odb

@@ -68,3 +68,13 @@ its record beside this file.
      - not run
      - 3.126 mm2 L
      - place_p16_fixed.rst
+   * - clock tree and routing, development run, P = 16
+     - 8ae0078 RTL, route scripts of this landing
+     - detailed route, GDS
+     - -0.592 (extracted)
+     - -4.02
+     - -0.117 (slow), -0.045 (fast)
+     - 0
+     - 0 router, 1 antenna
+     - 3.126 mm2 L
+     - route.rst

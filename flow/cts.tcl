@@ -1,0 +1,85 @@
+source flow/common.tcl
+source flow/timing.tcl
+
+read_libraries
+read_db $out/4_place.odb
+set_dont_use $dont_use_cells
+read_constraints $func_sdc
+set_corner_parasitics
+
+set report $out/reports/5_cts.rpt
+file mkdir [file dirname $report]
+file delete $report
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 holds on the clock nets too, so leaves are
+# clustered by eight at most and the trunk is buffered every 100 um.
+repair_clock_inverters
+clock_tree_synthesis \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -root_buf sg13g2_buf_16 \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 \
+    -apply_ndr none \
+    -repair_clock_nets
+
+# CLOCK FANOUT
+# The tree builder can give a small gated tree a root that drives 16
+# branches. Such a net is split between buffers of eight loads each, so that
+# every branch below it keeps the same depth.
+foreach net [get_nets -quiet clknet_*] {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set index 0
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        insert_buffer -buffer_cell [get_property $driver ref_name] -net $net \
+            -load_pins [lrange $loads $first [expr {$first + 7}]] \
+            -buffer_name [get_full_name $net]_split$index
+        incr index
+    }
+}
+detailed_placement
+
+# CONSTRAINTS ON THE TREE
+# Port budgets count from the mean clock arrival at the registers, which
+# the SDC measures once the tree is built.
+set ::clock_tree_built 1
+read_constraints $func_sdc
+
+# Shift paths along the chains need hold repair as well, so the scan
+# controls stay free here as in placement.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+report_corner_slack $report "after the tree, before repair"
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+remove_buffer_chains
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence unbuffer,sizeup,swap,clone,split
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CHECKS
+global_connect
+check_supply 0
+
+# REPORTS
+estimate_parasitics -placement
+report_corner_slack $report "after repair"
+tee -file $report -append {report_clock_skew -setup -digits 3}
+tee -file $report -append {report_clock_skew -hold -digits 3}
+tee -file $report -append {report_clock_latency -digits 3}
+tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report -append {report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 3}
+tee -file $report -append {report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} -digits 3}
+tee -file $report -append {report_design_area}
+
+write_checkpoint 5_cts

@@ -1,0 +1,122 @@
+source flow/common.tcl
+source flow/timing.tcl
+
+read_libraries
+read_db $out/5_cts.odb
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_constraints $func_sdc
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_corner_parasitics
+
+set report $out/reports/6_route.rpt
+file mkdir [file dirname $report]
+file delete $report
+
+# GLOBAL ROUTE
+# Strip 1 blocks Metal2 to Metal4 across the die, so every net between the
+# array band and the north band takes one of its four channels. With 0.65 of
+# Metal2 and 0.5 of Metal3 held back, as is usual on this kit, the channels
+# overflowed and nets ran over the macros. Metal2 and Metal3 keep a reserve
+# of 0.2 for pin access, the upper layers 0.05.
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
+set congestion_file $out/reports/6_congestion.rpt
+tee -variable route_log [list global_route -congestion_iterations 50 -congestion_report_file $congestion_file -allow_congestion -verbose]
+
+# CONGESTION MAP
+save_image -resolution 2 -display_option {{Heat Maps/Routing Congestion} true} $out/reports/6_congestion.png
+
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log total overflow]} {
+    fail "no congestion total in the global route log"
+}
+tee -file $report -append [list puts "global route: $total"]
+if {$overflow > 0} {
+    write_checkpoint 6_1_grt_failed
+    fail "global route overflows by $overflow, see $congestion_file"
+}
+
+# REPAIR ON ROUTED WIRES
+# Nets that a repair creates or moves are estimated from placement until
+# they are routed again, and those that cross strip 1 then detour through a
+# channel. A second round repairs them on their routes.
+estimate_parasitics -global_routing
+report_corner_slack $report "after global route, before repair"
+foreach round {1 2} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    remove_buffer_chains
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence unbuffer,sizeup,swap,clone,split
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/reports/6_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    report_corner_slack $report "after global route and repair round $round"
+}
+
+# Detailed routing starts only when setup is within 0.3 ns at global route.
+# Repair is far cheaper here than on detailed routes, and the detailed routes
+# through the strip 1 channels came out longer, not shorter.
+set setup_slack [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+if {$setup_slack < -0.3} {
+    write_checkpoint 6_1_grt_failed
+    fail [format "setup slack %.3f ns at global route" $setup_slack]
+}
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+check_supply 0
+write_checkpoint 6_1_grt
+
+# DETAILED ROUTE
+set drc_file $out/reports/6_route_drc.rpt
+detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
+
+# Long Metal2 and Metal3 runs along the strips break the rule again once
+# they are routed in detail. Each round of diodes reroutes only the nets it
+# touched, and on detailed routes the repair takes a single iteration.
+set antennas [check_antennas -report_file $out/reports/6_antenna.rpt]
+for {set round 1} {$antennas > 0 && $round <= 5} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    global_connect
+    detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
+    set antennas [check_antennas -report_file $out/reports/6_antenna.rpt]
+}
+set channel [open $drc_file]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+tee -file $report -append [list puts "router DRC violations $violations, antenna violations $antennas"]
+if {![design_is_routed]} {
+    fail "the design has unrouted nets"
+}
+
+# The extraction below drops the router's patches, so the database is
+# written first.
+write_checkpoint 6_route
+
+# EXTRACTED TIMING
+# Sign-off extracts with the kit's nominal rules and scales capacitance by
+# corner, so the extracted nets are read once for each corner that way.
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set spef $out/6_route.spef
+write_spef $spef
+set channel [open $spef]
+set nominal [read $channel]
+close $channel
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set channel [open $out/6_route.$corner.spef w]
+    puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+    close $channel
+    read_spef -corner $corner $out/6_route.$corner.spef
+}
+report_corner_slack $report "after detailed route, extracted"
+tee -file $report -append {report_clock_skew -setup -digits 3}
+tee -file $report -append {report_clock_skew -hold -digits 3}
+tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report -append {report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 3}
+tee -file $report -append {report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} -digits 3}

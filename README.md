@@ -13,8 +13,10 @@ L-shaped outline. The design is **not signed off yet**.
 
 ## Targets and results
 
-Figures come from the run named in each row (records in `runs/`). The flow
-has reached placement; clock tree, routing and sign-off have not been run.
+Figures come from the run named in each row (records in `runs/`). A
+development run has taken the netlist of 8ae0078 through the clock tree,
+routing and GDS without closing timing (`runs/route.rst`). No sign-off run
+has been made yet.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -28,8 +30,11 @@ has reached placement; clock tree, routing and sign-off have not been run.
 | outline | L, notch 30 % x 35 % north-east | die 2,685.12 x 1,300.32 um, notch 805.44 x 453.60 um | placement P = 16, 46930cd |
 | SRAM outputs | straight into a flip-flop | 448 of 448 nets | placement P = 16, 46930cd |
 | uncertainty, port budgets, modes | as the locked limits | `signoff --early` passes sdc, constrained, exceptions | early run on the placed database, 46930cd |
+| routed timing | slack not negative at both corners | setup -0.592 ns (slow), hold -0.117 ns (slow), -0.045 ns (fast), extracted in the flow | routing development run, 8ae0078 |
+| clock skew | own check bound 0.5 ns | clk 0.670 ns at slow, 0.316 ns at fast; axil_clk 0.150 ns | routing development run, 8ae0078 |
+| router DRC, antennas | clean | 0 router markers, 1 antenna violation | routing development run, 8ae0078 |
 | static IR drop | 3 % per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS (KLayout decks) | clean | not run | |
 
 Timing is flat: `aligner` has no hardened partition, so the timing that the
 sign-off command reports is the block's flat timing.
@@ -48,10 +53,19 @@ Closed:
   L, power grid, scan insertion (eight chains, chain 7 on `axil_clk`) and
   placement, with the floorplan check in CI.
 
+* Clock tree, routing and GDS stages (`flow/cts.tcl`, `flow/route.tcl`,
+  `flow/final.tcl`) and the project's own checks (`checks/`): scan shift
+  through all eight chains, four-state reset of the RTL, and clock skew,
+  insertion delay and utilization of the L. Each check is seen to fail on a
+  bad input.
+
 Open:
 
-* Clock trees, post-tree repair, routing, GDS and a full sign-off run.
-* The project's own scan shift, four-state reset and clock checks.
+* Routed timing does not close: setup -0.592 ns and hold -0.117 ns after
+  detailed routing, one antenna violation, and the `clk` tree spreads
+  0.670 ns at the slow corner.
+* No `make signoff` run and no full `signoff run` yet, so there is no
+  signoff/pending list, no DRC, LVS or IR drop figure, and no RTL freeze.
 
 ## Tools
 
@@ -72,6 +86,9 @@ the floorplan and scan targets (`make check-floorplan`, and
 | command | what it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan flops, power grid, placement into `build/aligner` |
+| `make final` | clock tree, routing, fill and GDS |
+| `make signoff` | every stage under `build/aligner`, then `signoff run signoff/aligner.toml` |
+| `make own-checks` | scan shift, four-state reset and clock tree checks (`make own-checks-bad` must see each fail) |
 | `make report` | placed timing, utilization and layout picture |
 | `make early` | `signoff run --early` on the placed database |
 | `make function` | the sign-off command's function checks |
