@@ -150,8 +150,25 @@ module peak_unit (
     end
 
     // A new site may start once the neighbours have been read, and its first lag waits
-    // until no record of an older site is left in the unit.
-    assign score_released = !armed && !(post_active && (post_phase < 5'd4));
+    // until no record of an older site is left in the unit. The release is registered
+    // from the unit's next state, so that it leaves the unit from a flop and has a
+    // whole cycle to reach the template read port across the macro strip.
+    logic       armed_next;
+    logic       post_active_next;
+    logic [4:0] post_phase_next;
+
+    assign armed_next = site_start || (armed && !final_write);
+    assign post_active_next = final_write || (post_active && !record_load);
+    assign post_phase_next = final_write ? 5'd0 : (post_active && !record_load && (post_phase != PHASE_RECORD)) ? post_phase + 5'd1 : post_phase;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            score_released <= 1'b1;
+        end else begin
+            score_released <= !armed_next && !(post_active_next && (post_phase_next < 5'd4));
+        end
+    end
+
     assign record_clear = !post_active && !m_res_tvalid;
     assign peak_idle = !armed && !post_active && !m_res_tvalid;
     assign error_taken = error_valid && peak_idle && !site_start;
