@@ -14,7 +14,7 @@ LOGS := $(OUT)/logs
 REPORTS := $(OUT)/reports
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all synth floorplan scan pdn place report cts route final signoff check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: all synth floorplan scan pdn place report cts route eco final signoff check-floorplan check-floorplan-bad early clean FORCE
 .PHONY: ci ci-function ci-flow model-check function
 
 all: report
@@ -27,6 +27,7 @@ place: $(OUT)/4_place.odb
 report: $(REPORTS)/4_place.rpt
 cts: $(OUT)/5_cts.odb
 route: $(OUT)/6_route.odb
+eco: $(OUT)/6_eco.odb
 final: $(OUT)/6_final.gds
 
 # CONTENT STAMPS
@@ -69,7 +70,11 @@ $(STAMPS)/route.md5: STAMP_SETTINGS = FUNC_SDC=$(FUNC_SDC)
 $(STAMPS)/route.md5: $(OUT)/5_cts.odb flow/common.tcl flow/timing.tcl flow/route.tcl $(FUNC_SDC) FORCE
 	$(stamp)
 
-$(STAMPS)/final.md5: $(OUT)/6_route.odb flow/common.tcl flow/final.tcl flow/stream_gds.py FORCE
+$(STAMPS)/eco.md5: STAMP_SETTINGS = FUNC_SDC=$(FUNC_SDC)
+$(STAMPS)/eco.md5: $(OUT)/6_route.odb flow/common.tcl flow/timing.tcl flow/eco.tcl $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(STAMPS)/final.md5: $(OUT)/6_eco.odb flow/common.tcl flow/final.tcl flow/stream_gds.py FORCE
 	$(stamp)
 
 # STAGES
@@ -96,6 +101,9 @@ $(OUT)/5_cts.odb: $(STAMPS)/cts.md5
 
 $(OUT)/6_route.odb: $(STAMPS)/route.md5
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
+
+$(OUT)/6_eco.odb: $(STAMPS)/eco.md5
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
 
 $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.gds &: $(STAMPS)/final.md5
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log

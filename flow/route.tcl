@@ -100,23 +100,6 @@ if {![design_is_routed]} {
 write_checkpoint 6_route
 
 # EXTRACTED TIMING
-# Sign-off extracts with the kit's nominal rules and scales capacitance by
-# corner, so the extracted nets are read once for each corner that way.
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set spef $out/6_route.spef
-write_spef $spef
-set channel [open $spef]
-set nominal [read $channel]
-close $channel
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    set channel [open $out/6_route.$corner.spef w]
-    puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
-    close $channel
-    read_spef -corner $corner $out/6_route.$corner.spef
-}
+extract_corners $out/6_route
 report_corner_slack $report "after detailed route, extracted"
-tee -file $report -append {report_clock_skew -setup -digits 3}
-tee -file $report -append {report_clock_skew -hold -digits 3}
-tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-tee -file $report -append {report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 3}
-tee -file $report -append {report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} -digits 3}
+report_routed_timing $report

@@ -72,3 +72,32 @@ proc remove_buffer_chains {} {
         remove_buffers {*}$members
     }
 }
+
+# EXTRACTION BY CORNER
+# Sign-off extracts with the kit's nominal rules and scales capacitance by
+# corner, so the nominal extraction is written once and read at each corner
+# with its unit scaled the same way.
+proc extract_corners {prefix} {
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    write_spef $prefix.spef
+    set channel [open $prefix.spef]
+    set nominal [read $channel]
+    close $channel
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set channel [open $prefix.$corner.spef w]
+        puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+        close $channel
+        read_spef -corner $corner $prefix.$corner.spef
+    }
+}
+
+# ROUTED REPORTS
+proc report_routed_timing {report} {
+    tee -file $report -append {report_clock_skew -setup -digits 3}
+    tee -file $report -append {report_clock_skew -hold -digits 3}
+    tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    tee -file $report -append {report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3}
+    tee -file $report -append {report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew capacitance fanout} -digits 3}
+    tee -file $report -append {report_checks -path_delay min -scenes slow -fields {slew capacitance fanout} -digits 3}
+    tee -file $report -append {report_design_area}
+}
