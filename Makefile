@@ -111,11 +111,14 @@ $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.gds &: $(S
 
 # SIGN-OFF
 # The configuration names the databases under build/aligner, so sign-off
-# always builds there.
+# always builds there. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) final OUT=build/aligner
 	status=0; \
-	signoff run signoff/aligner.toml -j $(THREADS) || status=1; \
+	signoff run signoff/aligner.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks OUT=build/aligner || status=1; \
 	exit $$status
 
