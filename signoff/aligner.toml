@@ -33,3 +33,29 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement and replace the tied-low scan outputs of the RTL"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words and address bits 1:0 are ignored (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb"]
+reason = "wstrb is ignored, so every write writes the whole register (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no register has a writable bit above bit 8, and a write ignores unused bits (interface, Registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2) (interface, Registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_rdata[16]", "s_axil_rdata[17]", "s_axil_rdata[20]", "s_axil_rdata[21]", "s_axil_rdata[23]", "s_axil_rdata[25]", "s_axil_rdata[26]", "s_axil_rdata[27]", "s_axil_rdata[28]", "s_axil_rdata[29]", "s_axil_rdata[31]"]
+reason = "no register has a 1 in these bits: ID is 0x414C4E01 and every other register uses bits 15:0 at most, and unused bits read 0 (interface, Registers)"
