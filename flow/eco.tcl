@@ -54,7 +54,7 @@ set pins_before [net_pins]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.03 -repair_tns 100
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 
 # LEGALIZATION
 # Only new and resized cells move, so that the routes of their neighbours
