@@ -7,7 +7,12 @@ read_constraints $func_sdc
 set_parasitics
 
 # GLOBAL PLACEMENT
-global_placement -density 0.60 -timing_driven -routability_driven
+# The placer does not see that strip 1 blocks Metal2 to Metal4. At a target
+# density of 0.60 it spread the camera unit over both sides of the strip,
+# and global route found its nets detouring through the strip's channels
+# (setup -6.2 ns before repair). At 0.75 the camera unit stays in the array
+# band, and setup before repair at global route is -0.82 ns.
+global_placement -density 0.75 -timing_driven -routability_driven
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
