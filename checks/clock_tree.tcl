@@ -97,7 +97,9 @@ if {[llength $unclocked] > 0} {
 # INSERTION DELAY AND SKEW
 # The bound is signoff's own limit for port registers in a block with
 # macros, the larger of 3 % of the period and 500 ps, applied here to the
-# whole spread of every register and macro.
+# whole spread of the registers. The SRAMs are clocked ahead of the
+# registers on purpose, so a macro clock pin fails only when it arrives
+# after the registers' mean.
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
@@ -105,34 +107,41 @@ proc mean {values} {
 set means {}
 dict for {clock pins} $clocked {
     set arrivals {}
+    set macro_arrivals {}
     foreach name $pins {
         set arrival [get_property [get_pins $name] arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
             fail "no arrival of $clock at $name"
         }
-        lappend arrivals [list $arrival $name]
+        if {[lsearch -exact $macro_pins $name] >= 0} {
+            lappend macro_arrivals [list $arrival $name]
+        } else {
+            lappend arrivals [list $arrival $name]
+        }
     }
     set arrivals [lsort -real -index 0 $arrivals]
     set values [lmap entry $arrivals {lindex $entry 0}]
-    set macro_values {}
-    foreach entry $arrivals {
-        if {[regexp {/[AB]_CLK$} [lindex $entry 1]]} {
-            lappend macro_values [lindex $entry 0]
-        }
-    }
     dict set means $clock [mean $values]
     set skew [expr {[lindex $values end] - [lindex $values 0]}]
     set bound [expr {max(0.03 * [get_property [get_clocks $clock] period], 0.5)}]
     set verdict [expr {$skew <= $bound ? "PASS" : "FAIL"}]
-    puts [format "%s %s %s: %d clock pins, insertion delay min %.3f mean %.3f max %.3f ns, skew %.3f ns, bound %.3f ns" \
+    puts [format "%s %s %s: %d register clock pins, insertion delay min %.3f mean %.3f max %.3f ns, skew %.3f ns, bound %.3f ns" \
         $verdict $clock $corner [llength $values] [lindex $values 0] [mean $values] [lindex $values end] $skew $bound]
     puts "    earliest [lindex $arrivals 0 1], latest [lindex $arrivals end 1]"
-    if {[llength $macro_values] > 0} {
-        puts [format "    %d macro clock pins, min %.3f mean %.3f max %.3f ns" [llength $macro_values] \
-            [tcl::mathfunc::min {*}$macro_values] [mean $macro_values] [tcl::mathfunc::max {*}$macro_values]]
-    }
     if {$verdict eq "FAIL"} {
         incr failures
+    }
+    if {[llength $macro_arrivals] > 0} {
+        set macro_arrivals [lsort -real -index 0 $macro_arrivals]
+        set macro_values [lmap entry $macro_arrivals {lindex $entry 0}]
+        set late [expr {[lindex $macro_values end] > [mean $values]}]
+        puts [format "%s %s %s: %d macro clock pins, min %.3f mean %.3f max %.3f ns, %.3f to %.3f ns ahead of the registers' mean" \
+            [expr {$late ? "FAIL" : "PASS"}] $clock $corner [llength $macro_values] [lindex $macro_values 0] [mean $macro_values] \
+            [lindex $macro_values end] [expr {[mean $values] - [lindex $macro_values end]}] [expr {[mean $values] - [lindex $macro_values 0]}]]
+        puts "    latest macro pin [lindex $macro_arrivals end 1]"
+        if {$late} {
+            incr failures
+        }
     }
 }
 puts [format "axil_clk mean minus clk mean at %s: %.3f ns" $corner [expr {[dict get $means axil_clk] - [dict get $means clk]}]]

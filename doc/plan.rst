@@ -417,6 +417,15 @@ to the setup and the hold uncertainty of every path between the two clocks,
 so the block closes with that skew at any sign. The integration notes repeat
 this requirement.
 
+Both trees are built from their ports with leaf clusters of eight sinks.
+The SRAM clock pins are clocked about 1 ns ahead of the registers at the
+slow corner. SRAM inputs need 0.85 to 1.08 ns of hold there, so an SRAM
+clocked with the registers costs two delay cells on nearly every address,
+data and mask pin, and the early clock gives the same time to the SRAM read
+paths, which are the tightest in the block. The ``axil_clk`` tree has about
+a thirtieth of the sinks of the ``clk`` tree, so delay cells at its port
+bring its mean arrival to that of ``clk``.
+
 A one-cycle event of ``clk`` could be missed by ``axil_clk``, so counts and
 states cross as levels and events cross as toggles. A toggle receiver copies
 the sender's toggle while either reset is asserted, so a reset of one domain
@@ -564,8 +573,9 @@ Sizes and margins
   output drives at most 64 fF, so every output bit is captured beside its
   macro, with 1.1 to 1.4 ns left for the wire.
 * SRAM hold. Input hold at the slow corner is 0.85 ns on address and enables
-  and 1.08 ns on data (0.34 and 0.42 ns at the fast corner), so those pins
-  get hold buffers after the clock tree.
+  and 1.08 ns on data (0.34 and 0.42 ns at the fast corner), so the SRAMs
+  are clocked about 1 ns ahead of the registers and the remaining misses get
+  hold buffers after the clock tree.
 * Stream ports. 4.1 ns of the rendered stream's input budget leaves about
   3.2 ns inside after uncertainty and derates, so every stream input goes
   into a flip-flop or skid buffer beside its pin, and every stream output
