@@ -18,6 +18,11 @@ Clocks and resets
 * ``rst_n`` and ``axil_rst_n`` are asserted and released synchronously to
   their own clocks by the chip's reset controller and are timed inputs. Each
   must stay low for at least two ``axil_clk`` cycles.
+* The block's clock insertion delay, from port to the mean register clock
+  pin, is 2.94 ns for ``clk`` and 2.85 ns for ``axil_clk`` at the slow
+  corner, and 1.34 and 1.27 ns at the fast corner (run record First full
+  pass, run D). The chip's tree should balance the block's ports against
+  these figures.
 * In scan shift both clock ports carry the 25 MHz scan clock in phase.
   ``scan_mode`` must be 1 throughout test, since it keeps the SRAMs
   disabled.

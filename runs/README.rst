@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. WNS and TNS are setup at the
 slow corner, hold is the worst hold slack at the fast corner. Each run has
-its record beside this file.
+its record beside this file. The RTL is frozen at 3313b98, with the outline
+that ``first_pass.rst`` states.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +79,43 @@ its record beside this file.
      - 0 router, 1 antenna
      - 3.126 mm2 L
      - route.rst
+   * - first full pass, run A
+     - b688a19
+     - global route (stopped at the gate)
+     - -0.654 (global route)
+     - -1.07
+     - +0.026
+     - 0
+     - not run
+     - 3.126 mm2 L
+     - first_pass.rst
+   * - placement trial at density 0.75
+     - 14bd25b netlist
+     - global route
+     - +0.058 (global route)
+     - 0
+     - -0.318
+     - 0
+     - not run
+     - 3.126 mm2 L
+     - first_pass.rst
+   * - placement trial at density 0.85
+     - 14bd25b netlist
+     - global route, one repair round
+     - -0.229 (global route)
+     - -0.35
+     - -0.024
+     - 0
+     - not run
+     - 3.126 mm2 L
+     - first_pass.rst
+   * - first full pass, run D
+     - b39e1df
+     - GDS and sign-off
+     - -0.513 (sign-off)
+     - -1.26
+     - +0.045
+     - 0
+     - 0 (main rules), 0 antenna
+     - 3.126 mm2 L, 56.8 % used
+     - first_pass.rst

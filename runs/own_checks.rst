@@ -76,7 +76,10 @@ therefore bound the skew by ``signoff``'s own clock rule for port registers
 in a block with macros, the larger of 3 % of the period and 500 ps, which
 is 500 ps for both clocks. ``signoff`` applies that rule to each port
 register's distance from the mean, and we apply it to the whole spread of
-all registers and macros, which is stricter. The specification sizes the
+all registers, which is stricter. Since the clock tree stage clocks the
+SRAMs about 1 ns ahead of the registers on purpose (specification, Clocks
+and resets), the macro clock pins are reported apart, and one of them fails
+when it arrives after the registers' mean. The specification sizes the
 outline for 50 % utilization at the start only, so the check prints the
 utilization of the L (cell and macro area over the L's area, fillers and
 decaps left out) and does not judge it.
