@@ -134,8 +134,9 @@ Run D
 Run D is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean clone
 at b39e1df, with the RTL of 3313b98. It reached GDS in 2 h 21 min and then
 ran ``signoff run`` in both modes. The clone took 1ef31ca (the plan's clock
-section and the macro rule of the clock check) before the own checks ran;
-no stage input changed with it.
+section and the macro rule of the clock check) before the own checks ran,
+and 6ce4701 (the pending list and the recorded figures) before the second
+sign-off run below. No stage input changed with either.
 
 .. list-table::
    :header-rows: 1
