@@ -510,6 +510,12 @@ sized so that cells and macros fill 50 % of the L. The macros' pins lie on one
 long edge, on Metal2, and the macros block Metal1 to Metal4, so every macro
 row faces its pin edge to the logic that it serves, and no macro is rotated.
 
+The outline was frozen with the RTL. The die is 2,685.12 by 1,300.32 um with
+the vertices (0, 0), (2,685.12, 0), (2,685.12, 846.72), (1,879.68, 846.72),
+(1,879.68, 1,300.32) and (0, 1,300.32). The L covers 3,126,168 um2 and its
+bounding box 3,491,515 um2. The specification's limit on the bounding box
+(``die_area_um2``) is 3,491,516 um2, so the outline can no longer grow.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75

@@ -84,3 +84,7 @@ max = 32
 figure = "site_overhead_cycles"
 value = "bench_site_cycles - 295936 / bench_products"
 max = 299
+
+[[goal]]
+figure = "die_area_um2"
+max = 3491516
