@@ -187,7 +187,9 @@ specification, section Buffers and framing).
 The aligner sends one record for every site, either a result or a tile error,
 in the order of the sites. The record layout is in the specification, section
 Peak and record. ``m_res_tvalid`` stays high until the record is taken, and
-the record does not change meanwhile.
+the record does not change meanwhile. A record is loaded only into an empty
+output register, so ``m_res_tvalid`` is low for at least one cycle between two
+records, and ``m_res_tready`` reaches no record bit.
 
 Either input stream may be stalled by us at any time. A unit that has ended
 its tile waits with ``tready`` low for its partner and a free buffer.

@@ -115,7 +115,9 @@ module peak_unit (
     logic       record_load;
     logic       record_accept;
 
-    assign record_accept = !m_res_tvalid || m_res_tready;
+    // A record loads only into an empty output register, so m_res_tready reaches the valid
+    // flag and the handshake count but no record bit.
+    assign record_accept = !m_res_tvalid;
     assign record_load = post_active && (post_phase == PHASE_RECORD) && record_accept;
 
     always_ff @(posedge clk) begin
