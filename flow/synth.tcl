@@ -35,14 +35,28 @@ foreach pattern {sg13g2_dl* sg13g2_lgcp* sg13g2_slgcp* sg13g2_sighold sg13g2_ebu
 read_slang --threads 4 --ignore-assertions --top $top -G PRODUCTS=$products {*}[dict get $design files]
 hierarchy -check -top $top
 
+# REGISTERS AS WRITTEN
+# Every RTL register keeps its own flip-flops and its name, so that sign-off
+# can pair each one with the RTL. Arrays become registers before anything
+# else, as the RTL reader does. Without the keep, equal registers (sign bits,
+# constant ID bits, a tag and its copy) were merged and state machines
+# recoded, which left 155 RTL registers without a partner.
+yosys proc
+opt_clean
+memory_collect
+memory_map
+setattr -set keep 1 {t:$*dff*}
+
 # GENERIC
-synth -flatten -top $top -noabc
+synth -flatten -top $top -noabc -nofsm
 opt -purge
 setundef -zero
 
 # FLIP-FLOPS
+splitnets
 yosys rename -wire {t:$_*DFF*}
 dfflibmap -liberty $cell_lib {*}$dont_use
+setattr -unset keep
 opt
 
 # ABC maps for 70 % of the period, which leaves the rest for wires, flip-flop overhead and margins.
