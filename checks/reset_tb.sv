@@ -51,7 +51,12 @@ module reset_tb #(
     logic [7:0]  scan_in;
     logic [7:0]  scan_out;
 
+    // The routed netlist has no parameters left.
+`ifdef NETLIST
+    aligner dut (.*);
+`else
     aligner #(.PRODUCTS(PRODUCTS)) dut (.*);
+`endif
 
     // CLOCKS
     // axil_clk toggles on every rising edge of clk, in the same step.
