@@ -12,10 +12,11 @@ SRAM_VERILOG := $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/verilog/$(ma
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: own-checks own-checks-bad check-scan check-scan-bad check-reset check-reset-bad check-clocks check-clocks-bad
+.PHONY: feed-points check-feed-points check-feed-points-bad
 
-own-checks: check-scan check-reset check-clocks
+own-checks: check-scan check-reset check-reset-netlist check-clocks check-feed-points check-lef
 
-own-checks-bad: check-scan-bad check-reset-bad check-clocks-bad
+own-checks-bad: check-scan-bad check-reset-bad check-reset-netlist-bad check-clocks-bad check-feed-points-bad check-lef-bad
 
 # SCAN SHIFT
 # The models cover only the cell types that the netlist uses. The netlist is
@@ -104,3 +105,30 @@ check-clocks-bad: $(CLOCKS_ODB) $(FUNC_SDC)
 	grep -h '^FAIL' $(CHECKS_OUT)/clocks_bad/slow.log $(CHECKS_OUT)/clocks_bad/fast.log
 	grep -q '^FAIL: clock pins without a clock: .*u_score_odd.u_macro/B_CLK' $(CHECKS_OUT)/clocks_bad/slow.log
 	grep -q '^FAIL: clock pins without a clock: .*u_score_odd.u_macro/B_CLK' $(CHECKS_OUT)/clocks_bad/fast.log
+
+# FEED POINTS
+# The chip feeds the block where its TopMetal2 straps cross the TopMetal1
+# straps. The sign-off configuration reads those points from a generated
+# file, which must match the final database.
+FEED_ODB ?= $(OUT)/6_final.odb
+FEED_SOURCES ?= signoff/aligner.sources.toml
+
+feed-points: $(FEED_ODB)
+	FEED_ODB=$(FEED_ODB) FEED_SOURCES=$(FEED_SOURCES) $(OPENROAD) flow/feed_points.tcl
+
+check-feed-points: $(FEED_ODB) $(FEED_SOURCES)
+	mkdir -p $(CHECKS_OUT)/feed_points
+	FEED_MODE=check FEED_ODB=$(FEED_ODB) FEED_SOURCES=$(FEED_SOURCES) $(OPENROAD) flow/feed_points.tcl \
+		2>&1 | tee $(CHECKS_OUT)/feed_points/check.log
+
+# The check must reject a copy of the sources in which the first VSS point
+# has moved 10 um north, and name that line.
+check-feed-points-bad: $(FEED_ODB) $(FEED_SOURCES)
+	mkdir -p $(CHECKS_OUT)/feed_points_bad
+	sed 's/\["TopMetal1", 23.200, 100.000\]/["TopMetal1", 23.200, 110.000]/' $(FEED_SOURCES) \
+		> $(CHECKS_OUT)/feed_points_bad/moved.toml
+	test $$(diff $(FEED_SOURCES) $(CHECKS_OUT)/feed_points_bad/moved.toml | grep -c '^>') -eq 1
+	! FEED_MODE=check FEED_ODB=$(FEED_ODB) FEED_SOURCES=$(CHECKS_OUT)/feed_points_bad/moved.toml $(OPENROAD) flow/feed_points.tcl \
+		> $(CHECKS_OUT)/feed_points_bad/check.log 2>&1
+	cat $(CHECKS_OUT)/feed_points_bad/check.log
+	grep -q "^FAIL: .* at line [0-9]*: expected '.*23.200, 100.000\],', found '.*23.200, 110.000\],'" $(CHECKS_OUT)/feed_points_bad/check.log

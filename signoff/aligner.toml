@@ -1,4 +1,4 @@
-include = "signoff/aligner.limits.toml"
+include = ["signoff/aligner.limits.toml", "signoff/aligner.sources.toml"]
 design = "design.json"
 
 [files]
