@@ -63,7 +63,7 @@ $(STAMPS)/report.md5: $(OUT)/4_place.odb flow/common.tcl flow/report_placed.tcl 
 	$(stamp)
 
 $(STAMPS)/cts.md5: STAMP_SETTINGS = FUNC_SDC=$(FUNC_SDC)
-$(STAMPS)/cts.md5: $(OUT)/4_place.odb flow/common.tcl flow/timing.tcl flow/cts.tcl $(FUNC_SDC) FORCE
+$(STAMPS)/cts.md5: $(OUT)/4_place.odb flow/common.tcl flow/timing.tcl flow/cts.tcl flow/clock_balance.tcl $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(STAMPS)/route.md5: STAMP_SETTINGS = FUNC_SDC=$(FUNC_SDC)
@@ -116,7 +116,7 @@ $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.gds &: $(S
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) final OUT=build/aligner
+	$(MAKE) final views OUT=build/aligner
 	status=0; \
 	signoff run signoff/aligner.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks OUT=build/aligner || status=1; \
@@ -159,3 +159,7 @@ ci:
 
 # OWN CHECKS
 include checks/checks.mk
+include checks/reset_netlist.mk
+
+# HAND-OFF VIEWS
+include flow/views.mk

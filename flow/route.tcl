@@ -46,7 +46,7 @@ estimate_parasitics -global_routing
 report_corner_slack $report "after global route, before repair"
 foreach round {1 2} {
     global_route -start_incremental
-    repair_design
+    repair_design -cap_margin 10 -slew_margin 10
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     remove_buffer_chains
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence unbuffer,sizeup,swap,clone,split

@@ -1,0 +1,246 @@
+# CONSTRAINTS ON THE TREE
+# Port budgets count from the mean clock arrival at the registers, which
+# the SDC measures once the tree is built.
+set ::clock_tree_built 1
+read_constraints $func_sdc
+
+# Shift paths along the chains need hold repair as well, so the scan
+# controls stay free here as in placement.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+
+# DELAY CHAINS
+# Even without delay buffers the builder strings sg13g2_buf_16 cells at the
+# root of the register tree to match the gated branches, 0.9 ns in all.
+# They are removed, and each branch is balanced below with one delay cell.
+set chain {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+        lappend chain [$inst getName]
+    }
+}
+puts "removing [llength $chain] delay buffers of the tree builder"
+if {[llength $chain] > 0} {
+    remove_buffers {*}$chain
+}
+estimate_parasitics -placement
+
+# ROOT BUFFER AT THE PIN
+# The builder puts its root buffers at the centre of their sinks, so the
+# port net ran half the die from the south pin (180 fF, 0.57 ns of slew). A
+# single root buffer is moved beside the pin. Where the port feeds the
+# macro and register trees apart, a new root buffer beside the pin drives
+# both.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach port {clk axil_clk} {
+    set loads [get_pins -quiet -of_objects [get_nets $port] -filter "direction == input"]
+    set box [[$block findBTerm $port] getBBox]
+    set x [expr {[$box xCenter] / double($dbu)}]
+    set y [expr {[$box yCenter] / double($dbu) + 5.0}]
+    if {[llength $loads] == 1} {
+        set root [sta::sta_to_db_inst [get_cells -of_objects $loads]]
+        $root setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        puts "root buffer [$root getName] of $port moved beside its pin"
+    } else {
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $port] -location [list $x $y] \
+            -buffer_name ${port}_root -net_name ${port}_root_net
+        puts "root buffer ${port}_root inserted beside the pin of $port for [llength $loads] branches"
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# BRANCHES
+# A branch is the part of a tree that feeds one group of sinks: the
+# registers behind one clock gate, the ungated registers of a clock, or its
+# SRAM clock pins. The gates and the SRAMs hang on the builder's macro tree,
+# the ungated registers on its register tree.
+set macro_clock_pins {}
+foreach master $macro_masters {
+    foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
+        foreach pin [get_pins -quiet [list [get_full_name $cell]/A_CLK [get_full_name $cell]/B_CLK]] {
+            lappend macro_clock_pins [get_full_name $pin]
+        }
+    }
+}
+
+proc driver_cell {pin} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 0} {
+        return ""
+    }
+    return [get_cells -of_objects $driver]
+}
+
+proc sink_group {pin clock} {
+    global macro_clock_pins
+    if {[lsearch -exact $macro_clock_pins [get_full_name $pin]] >= 0} {
+        return macros
+    }
+    set current $pin
+    while {1} {
+        set cell [driver_cell $current]
+        if {$cell eq ""} {
+            return ungated
+        }
+        if {[string match *lgcp* [get_property $cell ref_name]]} {
+            return [get_full_name $cell]
+        }
+        set current [get_pins -quiet [get_full_name $cell]/A]
+        if {[llength $current] == 0} {
+            return ungated
+        }
+    }
+}
+
+proc clock_groups {clock} {
+    global macro_clock_pins
+    set groups [dict create]
+    set names [concat [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {get_full_name $pin}] $macro_clock_pins]
+    foreach name [lsort -unique $names] {
+        set pin [get_pins $name]
+        if {[lsearch -exact [lmap found [get_property $pin clocks] {get_name $found}] $clock] < 0} {
+            continue
+        }
+        dict lappend groups [sink_group $pin $clock] $name
+    }
+    return $groups
+}
+
+proc group_mean {pins} {
+    set total 0.0
+    foreach name $pins {
+        set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# The register tree's root is the buffer input just below the root buffer.
+proc register_tree_root {sink root_buffer} {
+    set top $sink
+    while {1} {
+        set cell [driver_cell [get_pins $top]]
+        if {$cell eq "" || [get_full_name $cell] eq $root_buffer} {
+            return $top
+        }
+        set top [get_full_name $cell]/A
+    }
+}
+
+# Delay cells go in front of the given pins until the group that they
+# lead to ends within 50 ps of its target. Each cell is the slowest of
+# the list that does not overshoot.
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+set delay_index 0
+
+proc delay_pins {label pins group target} {
+    global delay_cells delay_index
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    for {set step 0} {$step < 4 && $target - [group_mean $group] > 0.05} {incr step} {
+        set first [get_pins [lindex $pins 0]]
+        set net [get_nets -of_objects $first]
+        set location [[sta::sta_to_db_inst [get_cells -of_objects $first]] getLocation]
+        insert_buffer -buffer_cell [lindex $delay_cells 0] -net $net -load_pins [get_pins $pins] \
+            -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+            -buffer_name clock_delay$delay_index -net_name clock_delay_net$delay_index
+        incr delay_index
+        set cell [driver_cell $first]
+        foreach master $delay_cells {
+            replace_cell $cell $master
+            estimate_parasitics -placement
+            if {$target - [group_mean $group] > -0.05} {
+                break
+            }
+        }
+        puts [format "%s: %s in front of %d pins, mean %.3f ns, target %.3f ns" $label $master [llength $pins] [group_mean $group] $target]
+    }
+}
+
+proc register_mean_arrival {clock} {
+    set pins {}
+    dict for {group members} [clock_groups $clock] {
+        if {$group ne "macros"} {
+            lappend pins {*}$members
+        }
+    }
+    return [group_mean $pins]
+}
+
+# REGISTER BRANCHES
+# The lane gate's branch is the latest, since its 1,557 registers span the
+# array band, so every other branch is brought to it. The register tree
+# takes its delay at its root, which moves the gates that hang on it as
+# well, and each gate then takes its own.
+set groups [clock_groups clk]
+set target 0.0
+dict for {group pins} $groups {
+    if {$group ne "macros"} {
+        puts [format "clk %s: %d sinks, mean %.3f ns before balancing" $group [llength $pins] [group_mean $pins]]
+        set target [expr {max($target, [group_mean $pins])}]
+    }
+}
+set ungated [dict get $groups ungated]
+delay_pins "clk register tree" [list [register_tree_root [lindex $ungated 0] clk_root]] $ungated $target
+dict for {group pins} [clock_groups clk] {
+    if {$group ne "macros" && $group ne "ungated"} {
+        delay_pins "clk $group" [list $group/CLK] $pins $target
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {group pins} [clock_groups clk] {
+    if {$group ne "macros"} {
+        puts [format "clk %s: %d sinks, mean %.3f ns after balancing" $group [llength $pins] [group_mean $pins]]
+    }
+}
+
+# SRAM ADVANCE
+# SRAM inputs need 0.85 to 1.08 ns of hold at the slow corner, and the
+# read paths are the tightest in the block, so the SRAMs stay on the short
+# macro tree and are clocked 1.0 ns ahead of the registers' mean. Each SRAM
+# clock pin that comes out earlier than that gets its own delay cell.
+set macro_target [expr {[register_mean_arrival clk] - 1.0}]
+foreach pin $macro_clock_pins {
+    delay_pins "clk $pin" [list $pin] [list $pin] $macro_target
+}
+detailed_placement
+estimate_parasitics -placement
+set register_mean [register_mean_arrival clk]
+foreach pin $macro_clock_pins {
+    puts [format "%s at %.3f ns, registers' mean %.3f ns" $pin [get_property [get_pins $pin] arrival_max_rise] $register_mean]
+}
+
+# CLOCK BALANCE
+# The axil_clk tree has 226 sinks against 7,399 for clk, so it came out
+# 1.4 ns shorter at the slow corner, which the paths between the two clocks
+# pay in setup one way and in hold the other. Delay cells at the axil_clk
+# port bring its mean arrival up to that of clk.
+set port_box [[[ord::get_db_block] findBTerm axil_clk] getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set location [list [expr {[$port_box xCenter] / double($dbu)}] [expr {[$port_box yCenter] / double($dbu) + 10.0}]]
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+for {set index 0} {$index < 12} {incr index} {
+    set difference [expr {[register_mean_arrival clk] - [register_mean_arrival axil_clk]}]
+    if {$difference < 0.1} {
+        break
+    }
+    insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets axil_clk] -location $location \
+        -buffer_name axil_clk_delay$index -net_name axil_clk_delayed$index
+    set delay_cell [get_cells -of_objects [get_pins -of_objects [get_nets axil_clk] -filter "direction == input"]]
+    foreach cell $delay_cells {
+        replace_cell $delay_cell $cell
+        estimate_parasitics -placement
+        set remaining [expr {[register_mean_arrival clk] - [register_mean_arrival axil_clk]}]
+        if {$remaining > -0.05} {
+            break
+        }
+    }
+    puts [format "clk minus axil_clk mean arrival %.3f ns, %.3f ns with %s added as %s" $difference $remaining $cell [get_full_name $delay_cell]]
+}
+puts [format "clk minus axil_clk mean arrival %.3f ns after %d delay cells" [expr {[register_mean_arrival clk] - [register_mean_arrival axil_clk]}] $index]
+detailed_placement
+estimate_parasitics -placement
+report_corner_slack $report "after the tree, before repair"
+
