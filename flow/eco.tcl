@@ -14,16 +14,36 @@ file mkdir [file dirname $report]
 file delete $report
 
 # EXTRACTED PARASITICS
-# Nets that the repair creates or changes lose their extracted values and are
-# estimated from placement, since with no estimate at all they would count
-# as wires without load.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/6_route.$corner.spef
+# The routed database's own extraction is read at each corner, which gives
+# sign-off's slack. Nets that a repair creates or changes lose their
+# extracted values and are estimated from placement, since with no
+# estimate at all they would count as wires without load.
+proc read_extracted {prefix} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $prefix.$corner.spef
+    }
 }
-report_corner_slack $report "routed and extracted, before the ECO"
 
-# CELLS AND PINS BEFORE
+proc electrical_violations {} {
+    tee -quiet -variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    return [regexp -all -line {\(VIOLATED\)} $text]
+}
+
+proc timing_clean {} {
+    foreach {corner side} {slow max slow min fast min} {
+        if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+read_extracted $out/6_route
+report_corner_slack $report "routed and extracted, before the ECO"
+tee -file $report -append [list puts "electrical violations before the ECO: [electrical_violations]"]
+
+# CELLS AND PINS
 proc cell_states {} {
     set states [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -47,92 +67,113 @@ proc net_pins {} {
     return $pins
 }
 
-set cells_before [cell_states]
-set pins_before [net_pins]
+# ECO ROUND
+# Repair on the extracted wires, then legalize and route again only what
+# changed. The antenna diodes of the last round count as load in the next
+# one, so a round follows while the extracted result still breaks a limit.
+# The capacitance and slew margins of 10 % cover the difference between a
+# changed net's estimate and its route.
+proc eco_round {round} {
+    global out report
+    set cells_before [cell_states]
+    set pins_before [net_pins]
 
-# REPAIR ON EXTRACTED WIRES
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.03 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+    global_route -start_incremental
+    repair_design -cap_margin 10 -slew_margin 10
+    repair_timing -setup -setup_margin 0.03 -repair_tns 100
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+    report_corner_slack $report "round $round after repair, estimated before routing"
 
-# LEGALIZATION
-# Only new and resized cells move, so that the routes of their neighbours
-# stay valid.
-set changed_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
+    # LEGALIZATION
+    # Only new and resized cells move, so that the routes of their
+    # neighbours stay valid.
+    set changed_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed_cells $inst
         }
-    } else {
-        lappend changed_cells $inst
     }
-}
-detailed_placement
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
+    detailed_placement
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
     }
-}
-check_placement -verbose
+    check_placement -verbose
 
-# WIRES TO REDO
-# A net is routed again when its pins changed or one of its cells is new,
-# resized or moved.
-set cells_after [cell_states]
-set pins_after [net_pins]
-set dirty [dict create]
-dict for {name pins} $pins_after {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        dict set dirty $name 1
+    # WIRES TO REDO
+    # A net is routed again when its pins changed or one of its cells is
+    # new, resized or moved.
+    set cells_after [cell_states]
+    set pins_after [net_pins]
+    set dirty [dict create]
+    dict for {name pins} $pins_after {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            dict set dirty $name 1
+        }
     }
-}
-dict for {name state} $cells_after {
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-        foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set dirty [$net getName] 1
+    dict for {name state} $cells_after {
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+            foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set dirty [$net getName] 1
+                }
             }
         }
     }
-}
-set destroyed 0
-foreach name [dict keys $dirty] {
-    set wire [[[ord::get_db_block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
+    set destroyed 0
+    foreach name [dict keys $dirty] {
+        set wire [[[ord::get_db_block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
     }
-}
-tee -file $report -append [list puts "ECO: [llength $changed_cells] new or resized cells, [dict size $dirty] nets to route again, $destroyed wires removed"]
+    tee -file $report -append [list puts "round $round: [llength $changed_cells] new or resized cells, [dict size $dirty] nets to route again, $destroyed wires removed"]
 
-global_connect
-check_supply 0
-global_route -end_incremental -congestion_report_file $out/reports/6_eco_congestion.rpt
-
-# DETAILED ROUTE
-set drc_file $out/reports/6_eco_drc.rpt
-detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
-set antennas [check_antennas -report_file $out/reports/6_eco_antenna.rpt]
-for {set round 1} {$antennas > 0 && $round <= 5} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
     global_connect
+    check_supply 0
+    global_route -end_incremental -congestion_report_file $out/reports/6_eco_congestion.rpt
+
+    # DETAILED ROUTE
+    set drc_file $out/reports/6_eco_drc.rpt
     detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
     set antennas [check_antennas -report_file $out/reports/6_eco_antenna.rpt]
-}
-set channel [open $drc_file]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-tee -file $report -append [list puts "router DRC violations $violations, antenna violations $antennas"]
-if {![design_is_routed]} {
-    fail "the design has unrouted nets"
-}
-write_checkpoint 6_eco
+    for {set pass 1} {$antennas > 0 && $pass <= 5} {incr pass} {
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+        global_connect
+        detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
+        set antennas [check_antennas -report_file $out/reports/6_eco_antenna.rpt]
+    }
+    set channel [open $drc_file]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    tee -file $report -append [list puts "round $round: router DRC violations $violations, antenna violations $antennas"]
+    if {![design_is_routed]} {
+        fail "the design has unrouted nets"
+    }
 
-# EXTRACTED TIMING
-extract_corners $out/6_eco
-report_corner_slack $report "after the ECO, extracted"
+    # The extraction drops the router's patches, so the database is
+    # written first.
+    write_checkpoint 6_eco
+    extract_corners $out/6_eco
+    report_corner_slack $report "round $round after routing, extracted"
+}
+
+eco_round 1
+for {set round 2} {$round <= 3} {incr round} {
+    set electrical [electrical_violations]
+    tee -file $report -append [list puts "electrical violations after round [expr {$round - 1}]: $electrical"]
+    if {$electrical == 0 && [timing_clean]} {
+        break
+    }
+    read_extracted $out/6_eco
+    eco_round $round
+}
 report_routed_timing $report
