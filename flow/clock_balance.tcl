@@ -129,16 +129,20 @@ proc register_tree_root {sink root_buffer} {
 }
 
 # Delay cells go in front of the given pins until the group that they
-# lead to ends within 50 ps of its target. Each cell is the slowest of
-# the list that does not overshoot.
+# lead to ends within 50 ps of its target. Each cell is the slowest of the
+# list that does not overshoot, and one that would leave the group further
+# from its target than without it is taken out again.
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
 set delay_index 0
 
 proc delay_pins {label pins group target} {
     global delay_cells delay_index
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    for {set step 0} {$step < 4 && $target - [group_mean $group] > 0.05} {incr step} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    for {set step 0} {$step < 4} {incr step} {
+        set before [group_mean $group]
+        if {$target - $before <= 0.05} {
+            break
+        }
         set first [get_pins [lindex $pins 0]]
         set net [get_nets -of_objects $first]
         set location [[sta::sta_to_db_inst [get_cells -of_objects $first]] getLocation]
@@ -146,15 +150,26 @@ proc delay_pins {label pins group target} {
             -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
             -buffer_name clock_delay$delay_index -net_name clock_delay_net$delay_index
         incr delay_index
+        estimate_parasitics -placement
         set cell [driver_cell $first]
         foreach master $delay_cells {
             replace_cell $cell $master
-            estimate_parasitics -placement
             if {$target - [group_mean $group] > -0.05} {
                 break
             }
         }
-        puts [format "%s: %s in front of %d pins, mean %.3f ns, target %.3f ns" $label $master [llength $pins] [group_mean $group] $target]
+        estimate_parasitics -placement
+        set after [group_mean $group]
+        if {$after - $target > $target - $before} {
+            puts [format "%s: no cell fits, mean stays %.3f ns, target %.3f ns" $label $before $target]
+            if {[llength [get_cells -quiet [get_full_name $cell]]] != 1} {
+                fail "delay cell [get_full_name $cell] not found for removal"
+            }
+            remove_buffers [get_full_name $cell]
+            estimate_parasitics -placement
+            break
+        }
+        puts [format "%s: %s in front of %d pins, mean %.3f ns, target %.3f ns" $label $master [llength $pins] $after $target]
     }
 }
 
