@@ -54,8 +54,8 @@ estimate_parasitics -placement
 # BRANCHES
 # A branch is the part of a tree that feeds one group of sinks: the
 # registers behind one clock gate, the ungated registers of a clock, or its
-# SRAM clock pins. The gates and the SRAMs hang on the builder's macro tree,
-# the ungated registers on its register tree.
+# SRAM clock pins. The builder hangs the SRAMs on a short macro tree of
+# their own, and the gates among the ungated registers on its register tree.
 set macro_clock_pins {}
 foreach master $macro_masters {
     foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
@@ -116,18 +116,6 @@ proc group_mean {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
-# The register tree's root is the buffer input just below the root buffer.
-proc register_tree_root {sink root_buffer} {
-    set top $sink
-    while {1} {
-        set cell [driver_cell [get_pins $top]]
-        if {$cell eq "" || [get_full_name $cell] eq $root_buffer} {
-            return $top
-        }
-        set top [get_full_name $cell]/A
-    }
-}
-
 # Delay cells go in front of the given pins until the group that they
 # lead to ends within 50 ps of its target. Each cell is the slowest of the
 # list that does not overshoot, and one that would leave the group further
@@ -184,21 +172,18 @@ proc register_mean_arrival {clock} {
 }
 
 # REGISTER BRANCHES
-# The lane gate's branch is the latest, since its 1,557 registers span the
-# array band, so every other branch is brought to it. The register tree
-# takes its delay at its root, which moves the gates that hang on it as
-# well, and each gate then takes its own.
+# The clock gates hang on the register tree among the ungated registers, so
+# that tree has no root of its own below the root buffer and sets the
+# target. A gate whose registers arrive earlier takes a delay cell at its
+# clock pin, and one that arrives later is reported.
 set groups [clock_groups clk]
-set target 0.0
 dict for {group pins} $groups {
     if {$group ne "macros"} {
         puts [format "clk %s: %d sinks, mean %.3f ns before balancing" $group [llength $pins] [group_mean $pins]]
-        set target [expr {max($target, [group_mean $pins])}]
     }
 }
-set ungated [dict get $groups ungated]
-delay_pins "clk register tree" [list [register_tree_root [lindex $ungated 0] clk_root]] $ungated $target
-dict for {group pins} [clock_groups clk] {
+set target [group_mean [dict get $groups ungated]]
+dict for {group pins} $groups {
     if {$group ne "macros" && $group ne "ungated"} {
         delay_pins "clk $group" [list $group/CLK] $pins $target
     }
@@ -207,7 +192,9 @@ detailed_placement
 estimate_parasitics -placement
 dict for {group pins} [clock_groups clk] {
     if {$group ne "macros"} {
-        puts [format "clk %s: %d sinks, mean %.3f ns after balancing" $group [llength $pins] [group_mean $pins]]
+        set mean [group_mean $pins]
+        puts [format "clk %s: %d sinks, mean %.3f ns after balancing%s" $group [llength $pins] $mean \
+            [expr {$mean - $target > 0.1 ? ", later than the registers" : ""}]]
     }
 }
 

@@ -11,6 +11,68 @@ set report $out/reports/5_cts.rpt
 file mkdir [file dirname $report]
 file delete $report
 
+# CLOCK GATE CLONES
+# The lane gate's 1,557 registers span the 1.8 mm of the array band, and its
+# tree came out 0.7 ns later than every other branch. A gate whose registers
+# span more than 600 um is cloned, one clone for each 600 um, and each
+# clone takes the registers of its own stretch, sorted by x, so every gated
+# tree stays as short as the others. The clones share the gate's inputs.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    set gate_inst [sta::sta_to_db_inst $gate]
+    set output_net [[$gate_inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            if {[$iterm getInst] ne $gate_inst} {
+                lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+            }
+        }
+    }
+    set sinks [lsort -integer -index 0 $sinks]
+    set span [expr {([lindex $sinks end 0] - [lindex $sinks 0 0]) / double($dbu)}]
+    set pieces [expr {int(ceil($span / 600.0))}]
+    if {$pieces < 2} {
+        continue
+    }
+    set size [expr {int(ceil([llength $sinks] / double($pieces)))}]
+    for {set piece 1} {$piece < $pieces} {incr piece} {
+        set members [lrange $sinks [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]]
+        set name "[$gate_inst getName]_clone$piece"
+        set clone [odb::dbInst_create $block [$gate_inst getMaster] $name]
+        foreach pin {CLK GATE SCE} {
+            [$clone findITerm $pin] connect [[$gate_inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "${name}_gclk"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        set x_total 0
+        set y_total 0
+        foreach member $members {
+            set iterm [lindex $member 1]
+            $iterm disconnect
+            $iterm connect $net
+            lassign [[$iterm getInst] getLocation] x y
+            incr x_total $x
+            incr y_total $y
+        }
+        $clone setLocation [expr {$x_total / [llength $members]}] [expr {$y_total / [llength $members]}]
+        $clone setPlacementStatus PLACED
+        puts [format "%s drives %d of %d registers of %s (span %.0f um)" $name [llength $members] [llength $sinks] [$gate_inst getName] $span]
+    }
+    set x_total 0
+    set y_total 0
+    foreach member [lrange $sinks 0 [expr {$size - 1}]] {
+        lassign [[[lindex $member 1] getInst] getLocation] x y
+        incr x_total $x
+        incr y_total $y
+    }
+    $gate_inst setLocation [expr {$x_total / $size}] [expr {$y_total / $size}]
+}
+global_connect
+detailed_placement
+
 # CLOCK TREE
 # Liberty's fanout limit of 8 holds on the clock nets too, so leaves are
 # clustered by eight at most and the trunk is buffered every 200 um.
