@@ -12,11 +12,12 @@ file mkdir [file dirname $report]
 file delete $report
 
 # CLOCK GATE CLONES
-# The lane gate's 1,557 registers span the 1.8 mm of the array band, and its
-# tree came out 0.7 ns later than every other branch. A gate whose registers
-# span more than 600 um is cloned, one clone for each 600 um, and each
-# clone takes the registers of its own stretch, sorted by x, so every gated
-# tree stays as short as the others. The clones share the gate's inputs.
+# The lane gate's 1,557 registers span the array band, and its tree came
+# out 0.7 ns later than every other branch, the camera unit's 872 registers
+# 0.3 ns later. A gate is cloned so that no copy drives more than 400
+# registers or spans more than 600 um, and each copy takes the registers of
+# its own stretch, sorted by x, so every gated tree stays as short as the
+# register tree. The clones share the gate's inputs.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
@@ -32,7 +33,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
     }
     set sinks [lsort -integer -index 0 $sinks]
     set span [expr {([lindex $sinks end 0] - [lindex $sinks 0 0]) / double($dbu)}]
-    set pieces [expr {int(ceil($span / 600.0))}]
+    set pieces [expr {max(int(ceil($span / 600.0)), int(ceil([llength $sinks] / 400.0)))}]
     if {$pieces < 2} {
         continue
     }
