@@ -95,11 +95,15 @@ if {[llength $unclocked] > 0} {
 }
 
 # INSERTION DELAY AND SKEW
-# The bound is signoff's own limit for port registers in a block with
-# macros, the larger of 3 % of the period and 500 ps, applied here to the
-# whole spread of the registers. The SRAMs are clocked ahead of the
-# registers on purpose, so a macro clock pin fails only when it arrives
-# after the registers' mean.
+# The plan's clock section sets the tree's targets by corner: the latest
+# register clock pin, the spread over the registers, and how far each SRAM
+# clock pin lies ahead of the registers' mean. The skew bound is signoff's
+# own limit for port registers in a block with macros, the larger of 3 % of
+# the period and 500 ps, applied here to the whole spread of the registers.
+set insertion_limit [dict get {slow 3.4 fast 1.7} $corner]
+set macro_advance [dict get {slow {0.7 1.3} fast {0.2 0.8}} $corner]
+set clock_offset_limit 0.2
+
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
@@ -124,9 +128,9 @@ dict for {clock pins} $clocked {
     dict set means $clock [mean $values]
     set skew [expr {[lindex $values end] - [lindex $values 0]}]
     set bound [expr {max(0.03 * [get_property [get_clocks $clock] period], 0.5)}]
-    set verdict [expr {$skew <= $bound ? "PASS" : "FAIL"}]
-    puts [format "%s %s %s: %d register clock pins, insertion delay min %.3f mean %.3f max %.3f ns, skew %.3f ns, bound %.3f ns" \
-        $verdict $clock $corner [llength $values] [lindex $values 0] [mean $values] [lindex $values end] $skew $bound]
+    set verdict [expr {$skew <= $bound && [lindex $values end] <= $insertion_limit ? "PASS" : "FAIL"}]
+    puts [format "%s %s %s: %d register clock pins, insertion delay min %.3f mean %.3f max %.3f ns (limit %.3f), skew %.3f ns, bound %.3f ns" \
+        $verdict $clock $corner [llength $values] [lindex $values 0] [mean $values] [lindex $values end] $insertion_limit $skew $bound]
     puts "    earliest [lindex $arrivals 0 1], latest [lindex $arrivals end 1]"
     if {$verdict eq "FAIL"} {
         incr failures
@@ -134,17 +138,24 @@ dict for {clock pins} $clocked {
     if {[llength $macro_arrivals] > 0} {
         set macro_arrivals [lsort -real -index 0 $macro_arrivals]
         set macro_values [lmap entry $macro_arrivals {lindex $entry 0}]
-        set late [expr {[lindex $macro_values end] > [mean $values]}]
-        puts [format "%s %s %s: %d macro clock pins, min %.3f mean %.3f max %.3f ns, %.3f to %.3f ns ahead of the registers' mean" \
+        set least [expr {[mean $values] - [lindex $macro_values end]}]
+        set most [expr {[mean $values] - [lindex $macro_values 0]}]
+        set late [expr {$least < [lindex $macro_advance 0] || $most > [lindex $macro_advance 1]}]
+        puts [format "%s %s %s: %d macro clock pins, min %.3f mean %.3f max %.3f ns, %.3f to %.3f ns ahead of the registers' mean (target %.1f to %.1f)" \
             [expr {$late ? "FAIL" : "PASS"}] $clock $corner [llength $macro_values] [lindex $macro_values 0] [mean $macro_values] \
-            [lindex $macro_values end] [expr {[mean $values] - [lindex $macro_values end]}] [expr {[mean $values] - [lindex $macro_values 0]}]]
+            [lindex $macro_values end] $least $most {*}$macro_advance]
         puts "    latest macro pin [lindex $macro_arrivals end 1]"
         if {$late} {
             incr failures
         }
     }
 }
-puts [format "axil_clk mean minus clk mean at %s: %.3f ns" $corner [expr {[dict get $means axil_clk] - [dict get $means clk]}]]
+set offset [expr {[dict get $means axil_clk] - [dict get $means clk]}]
+puts [format "%s axil_clk mean minus clk mean at %s: %.3f ns, limit %.3f ns" \
+    [expr {abs($offset) <= $clock_offset_limit ? "PASS" : "FAIL"}] $corner $offset $clock_offset_limit]
+if {abs($offset) > $clock_offset_limit} {
+    incr failures
+}
 
 # UTILIZATION
 # Filler and decap cells are spacers, which the utilization leaves out.

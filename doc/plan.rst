@@ -417,14 +417,75 @@ to the setup and the hold uncertainty of every path between the two clocks,
 so the block closes with that skew at any sign. The integration notes repeat
 this requirement.
 
-Both trees are built from their ports with leaf clusters of eight sinks.
-The SRAM clock pins are clocked about 1 ns ahead of the registers at the
+Both trees are built from their ports with leaf clusters of eight sinks,
+which Liberty's fanout limit of eight sets, and trunks buffered every 200 um.
+The root buffer of each tree sits beside its pin, so the port drives one
+short net. Leaf clusters keep out of the macro strips, so no leaf net crosses
+a strip. The ``clk`` tree has three kinds of branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - branch
+     - sinks
+     - placement
+   * - register tree
+     - 2,078
+     - ungated registers over the whole die
+   * - clock gates
+     - 22 gates
+     - each gate's own tree below it, the lane gate's 1,557 registers over
+       the whole array band, the row fetch chunks 48 or 144 each
+   * - SRAM clock pins
+     - 12
+     - on the gates' trunk, with no registers below them
+
+The lane gate's branch is the longest, because its registers span 1.8 mm of
+the array band. On the placed development database it reached its registers
+at 2.82 ns at the slow corner, while the register tree and the other gates
+came to 1.90 to 2.35 ns. Every other branch is therefore brought to the lane
+branch with one delay cell at its root (the register tree's root buffer or
+the gate's clock pin), chosen from the kit's delay cells so that the branch
+ends within 50 ps of the lane branch. No chain of buffers serves as delay.
+
+The SRAM clock pins are clocked 1.0 ns ahead of the registers' mean at the
 slow corner. SRAM inputs need 0.85 to 1.08 ns of hold there, so an SRAM
 clocked with the registers costs two delay cells on nearly every address,
 data and mask pin, and the early clock gives the same time to the SRAM read
-paths, which are the tightest in the block. The ``axil_clk`` tree has about
-a thirtieth of the sinks of the ``clk`` tree, so delay cells at its port
-bring its mean arrival to that of ``clk``.
+paths, which are the tightest in the block. The SRAMs hang on the short
+trunk of the gates, so each takes at most one delay cell of its own to
+reach its advance. The ``axil_clk`` tree has about a thirtieth of the sinks
+of the ``clk`` tree, so delay cells at its port bring its mean arrival to
+that of ``clk``.
+
+The own clock check holds the routed tree to these targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - slow corner
+     - fast corner
+   * - latest register clock pin
+     - 3.4 ns
+     - 1.7 ns
+   * - spread over the registers of a clock
+     - 0.5 ns
+     - 0.5 ns
+   * - SRAM clock pins ahead of the registers' mean
+     - 0.7 to 1.3 ns
+     - 0.2 to 0.8 ns
+   * - ``axil_clk`` mean against ``clk`` mean
+     - within 0.2 ns
+     - within 0.2 ns
+
+The insertion limits allow the lane branch's 2.82 ns and 0.6 ns for the
+routed wires and the repair after the tree, and scale by the fast corner's
+cell delays, about 0.45 of the slow ones. The spread of 0.5 ns is the larger
+of 3 % of the period and 500 ps. The SRAM window is the 1.0 ns target with
+0.3 ns for the routed wires, and 0.45 of it at the fast corner.
 
 A one-cycle event of ``clk`` could be missed by ``axil_clk``, so counts and
 states cross as levels and events cross as toggles. A toggle receiver copies
@@ -561,6 +622,77 @@ block's supply pins. Nothing of ours lies on TopMetal2, which is the chip's,
 and no strap enters the notch. The chip feeds the block where its TopMetal2
 straps cross our TopMetal1 straps, taken as every 200 um. The static IR drop
 limit of 3 % is the block's own share of the chip's budget.
+
+Narrowed revision
+-----------------
+
+For the next stepping the frame-store controller takes 6 % of the frozen
+height along the south edge, 78.02 um, which we round up to 21 rows. The
+die and the core of ``aligner_narrow`` therefore start at y0 = 79.38 um and
+keep the frozen frame, north edge and notch. Its L is (0, y0), (2,685.12, y0),
+(2,685.12, 846.72), (1,879.68, 846.72), (1,879.68, 1,300.32), (0, 1,300.32),
+2,913,021 um2, and its bounding box 2,685.12 by 1,220.94 um, 3,278,369 um2,
+under the specification's limit of 3,282,024 um2. Because y0 is 21 rows of
+3.78 um and 189 tracks of 0.42 um, every row, Metal1 to Metal5 track and
+macro edge north of it stays on the frozen grid. The notch is now 0.372 of
+the height.
+
+The revision reuses the frozen revision's final database. Nothing is
+resynthesized, the scan chains keep their frozen order, and placement, clock
+trees, repair buffers and routes are made anew on the new floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band (west half)
+     - frozen (um)
+     - narrowed (um)
+   * - die and core south edges
+     - 0 and 11.34
+     - 79.38 and 90.72
+   * - strip 0 (``u_store0``)
+     - 11.34 to 130.12
+     - 90.72 to 209.50
+   * - array band between the halos
+     - 150.12 to 645.28, 130 rows, 1.31 mm2
+     - 229.50 to 645.28, 109 rows, 1.10 mm2
+   * - strip 1 (``u_store1``)
+     - 665.28 to 784.06
+     - unchanged
+   * - north band
+     - 784.06 to 1,149.12
+     - unchanged
+
+* Strip 0 stays on the core's south edge and moves north by y0. Strip 1,
+  the score pair and the north band keep their places, so the notch
+  clearance (62.66 um) and the north band (365.06 um) are unchanged and the
+  whole loss of 21 rows falls on the array band.
+* Channels. The strips keep their x positions, so the 60 um channels between
+  macro pairs, the 100 um gap from 1,262.72 to 1,362.72 um and the 60 um east
+  column stay. Their widths follow from the 540 nets that cross strip 1 and
+  from the clock, scan and partial sums in the gap, none of which depends on
+  the height.
+* South pins. The 22 pins keep x = 1,292.52 to 1,333.08 um at a 1.92 um
+  pitch, 25 um inside each end of the gap, and lie from 79.38 to 80.38 um.
+  The core margin stays 11.34 um, so the way from the pins into the gap is
+  as before. West, north and notch pins keep their coordinates, layers and
+  shapes.
+* Stream pins. The west pins keep y = 275.82 to 519.66 um. They were
+  centred on the frozen band and now lie 46 um above the new band's south
+  halo, so every one still faces the array band.
+* Grid. The TopMetal1 straps keep their x (75.6 um pitch from the core
+  edge) and are 79 um shorter, so the chip's feed rows at y = 100 + 200 k um
+  still cross every strap. The Metal5 straps over each SRAM move with
+  strip 0.
+* Utilization. The placed cells and macros take 1.660 mm2 of the
+  2.913 mm2 L, 57.0 % (52.8 % frozen). The floorplan check keeps the area
+  bounds of the frozen window, 45 to 56 % of 3.126 mm2 or 1.407 to
+  1.751 mm2, which is 48.3 to 60.1 % of the narrowed L.
+* Density. At the frozen density of 0.75 the placer pushed 328 of the
+  camera unit's 2,185 named cells through the first strip 1 channel into
+  the north band. A partial blockage over the 150 um above strip 1's west
+  macro, with a fifth of its sites open, holds the unit in the band during
+  global placement, and is removed after it.
 
 Sizes and margins
 -----------------
