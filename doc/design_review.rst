@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was worked through as a
 concrete case. A second set of cases (rows 10 to 13) came from a later
-reading of the plan and the requirements. The fix column says what the
+reading of the plan and the requirements, and a third (rows 14 to 18) from
+the review of the narrowed revision's plan. The fix column says what the
 specification now requires. The last column names the bench run or flow run
 that shows the case.
 
@@ -130,3 +131,58 @@ that shows the case.
        live and the shadow tag, and the commit is pending while those two
        differ.
      - bench run ``test=commit`` (commit swept across the site start)
+   * - 14
+     - A netlist cannot serve as the start of the narrowed revision's
+       ``[frozen]`` table. It shows no pins, so keeping pin order fails.
+       Against the synthesized netlist every scan flop has another next
+       state, and a placement that stitches the chains again changes most
+       scan inputs, so ``logic`` fails or, with everything excepted, proves
+       nothing.
+     - high
+     - The start is the frozen revision's final database. ``logic``, pins
+       and pin order are kept, and only the south pins are excepted from the
+       pins. The narrowed placement keeps the frozen chain order.
+     - sign-off ``frozen`` on ``aligner_narrow``, and the own scan shift
+       check on its netlist
+   * - 15
+     - The frozen floorplan check fails on the narrowed outline. The notch
+       becomes 0.372 of the height against 0.35, and the placed cells and
+       macros take 56.7 % or more of the narrowed L, above the 56 % window.
+     - medium
+     - The narrowed revision has its own settings of the check: the notch's
+       inner corner in um, the south edge at y0 and the frozen window's area
+       bounds on the narrowed L (48.3 to 60.1 %).
+     - ``make check-narrow-floorplan``, and ``check-narrow-floorplan-bad``,
+       which must fail on the frozen placed database
+   * - 16
+     - The hand-off LEF claims the neighbours' area. The abstract writer
+       takes SIZE from the die's upper corner with the origin at (0, 0), so
+       the narrowed LEF would overlap the frame-store controller by
+       209,493 um2, and in both revisions the notch lies inside SIZE with an
+       obstruction on every layer up to TopMetal2.
+     - high
+     - Each LEF has its origin at the die's lower-left corner, SIZE of the
+       bounding box, an OVERLAP polygon of the L and no obstruction in the
+       notch.
+     - ``make check-lef`` on the views of each revision, and
+       ``check-lef-bad``, which must fail on a LEF with the notch
+       obstruction
+   * - 17
+     - The array band falls from 130 to 109 rows, so the density that kept
+       the camera unit on one side of strip 1 may no longer hold it there.
+     - medium
+     - A placement and global-route trial on the narrowed outline. At 0.75
+       the camera unit was split (328 cells north of strip 1), so a partial
+       blockage above strip 1's west end holds it in the band during global
+       placement.
+     - narrowed placement trial, run record Narrowed revision
+   * - 18
+     - The frozen netlist is not settled while closure still changes
+       synthesis and the result port, so a narrowed build started early
+       reuses a netlist that fails ``rtl`` and misses setup at the notch,
+       where ``[frozen]`` logic then allows only sizing and buffering.
+     - medium
+     - The narrowed revision starts from the netlist that passes closure,
+       named by commit in both configurations and the README.
+     - sign-off ``equiv`` and ``frozen`` on ``aligner_narrow`` against that
+       netlist
