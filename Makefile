@@ -110,16 +110,21 @@ $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.gds &: $(S
 	klayout -b -r flow/stream_gds.py -rd out=$(OUT) 2>&1 | tee $(LOGS)/6_gds.log
 
 # SIGN-OFF
-# The configuration names the databases under build/aligner, so sign-off
-# always builds there. SIGNOFF_FLAGS=--record writes the run's figures to
-# runs/signoff.csv.
+# The configurations name the databases under build/aligner and
+# build/aligner_narrow, so sign-off always builds there. The narrowed
+# revision starts from the frozen revision's final database.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) final views OUT=build/aligner
+	$(MAKE) narrow
 	status=0; \
 	signoff run signoff/aligner.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/aligner_narrow.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks OUT=build/aligner || status=1; \
+	$(MAKE) -k narrow-own-checks check-narrow-floorplan check-narrow-pins \
+		NARROW_PINS_ODB=build/aligner_narrow/6_final.odb || status=1; \
 	exit $$status
 
 # CHECKS
@@ -163,3 +168,6 @@ include checks/reset_netlist.mk
 
 # HAND-OFF VIEWS
 include flow/views.mk
+
+# NARROWED REVISION
+include eco/narrow.mk

@@ -1,5 +1,17 @@
 read_db $::env(ODB)
 
+# SETTINGS
+# These are the frozen outline's. A revision with another outline gives its
+# own in a file named by FLOORPLAN_SETTINGS, with the notch as its inner
+# corner in um in place of shares of the die.
+set notch_share {0.30 0.35}
+set notch_corner {}
+set south_edge 0.0
+set utilization_window {45.0 56.0}
+if {[info exists ::env(FLOORPLAN_SETTINGS)]} {
+    source $::env(FLOORPLAN_SETTINGS)
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
@@ -57,9 +69,19 @@ lassign [lindex $inner 0] notch_x notch_y
 set north_east [expr {[lsearch -exact $vertices [list $notch_x $die_uy]] >= 0 && [lsearch -exact $vertices [list $die_ux $notch_y]] >= 0}]
 set notch_width_share [expr {($die_ux - $notch_x) / double($width)}]
 set notch_height_share [expr {($die_uy - $notch_y) / double($height)}]
-verdict notch [expr {$north_east && abs($notch_width_share - 0.30) < 0.005 && abs($notch_height_share - 0.35) < 0.005}] \
-    [format "north-east %s, %.3f of the width by %.3f of the height from (%s, %s)" \
-        [expr {$north_east ? "yes" : "no"}] $notch_width_share $notch_height_share [um $notch_x] [um $notch_y]]
+if {$notch_corner ne ""} {
+    lassign $notch_corner corner_x corner_y
+    verdict notch [expr {$north_east && $notch_x == round($corner_x * $dbu) && $notch_y == round($corner_y * $dbu)}] \
+        [format "north-east %s, inner corner at (%s, %s), expected (%.2f, %.2f)" \
+            [expr {$north_east ? "yes" : "no"}] [um $notch_x] [um $notch_y] $corner_x $corner_y]
+} else {
+    lassign $notch_share width_share height_share
+    verdict notch [expr {$north_east && abs($notch_width_share - $width_share) < 0.005 && abs($notch_height_share - $height_share) < 0.005}] \
+        [format "north-east %s, %.3f of the width by %.3f of the height from (%s, %s)" \
+            [expr {$north_east ? "yes" : "no"}] $notch_width_share $notch_height_share [um $notch_x] [um $notch_y]]
+}
+verdict south_edge [expr {$die_ly == round($south_edge * $dbu)}] \
+    [format "die starts at y %s um, expected %.2f um" [um $die_ly] $south_edge]
 
 # UTILIZATION
 set l_area [expr {double($width) * $height - double($die_ux - $notch_x) * ($die_uy - $notch_y)}]
@@ -77,9 +99,10 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
-verdict utilization [expr {$utilization >= 45.0 && $utilization <= 56.0}] \
-    [format "%.1f %% of the L (%.3f mm2 of cells, %.3f mm2 of macros, L %.3f mm2), target 45 to 56 %%" \
-        $utilization [expr {$cell_area / 1e6 / $dbu / $dbu}] [expr {$macro_area / 1e6 / $dbu / $dbu}] [expr {$l_area / 1e6 / $dbu / $dbu}]]
+lassign $utilization_window lowest highest
+verdict utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
+    [format "%.1f %% of the L (%.3f mm2 of cells, %.3f mm2 of macros, L %.3f mm2), target %g to %g %%" \
+        $utilization [expr {$cell_area / 1e6 / $dbu / $dbu}] [expr {$macro_area / 1e6 / $dbu / $dbu}] [expr {$l_area / 1e6 / $dbu / $dbu}] $lowest $highest]
 
 # NOTCH
 set intruders {}

@@ -1,0 +1,9 @@
+# The die starts 21 rows north of the frozen one and keeps the frozen notch,
+# which is now 0.372 of the height.
+set notch_share {}
+set notch_corner {1879.68 846.72}
+set south_edge 79.38
+
+# The window bounds the same area of cells and macros as the frozen 45 to
+# 56 % did, 1.407 to 1.751 mm2, on the narrowed L of 2.913 mm2.
+set utilization_window {48.3 60.1}
