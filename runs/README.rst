@@ -119,3 +119,13 @@ that ``first_pass.rst`` states.
      - 0 (main rules), 0 antenna
      - 3.126 mm2 L, 56.8 % used
      - first_pass.rst
+   * - narrowed revision, placement trial on run D's database
+     - bd24dc3 (narrowed scripts), 250012c (tree and route)
+     - global route, two repair rounds
+     - +0.058 (global route)
+     - 0
+     - +0.050
+     - 0
+     - not run
+     - 2.913 mm2 L, 57.0 % placed
+     - narrow_trial.rst
