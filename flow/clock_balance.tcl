@@ -183,6 +183,53 @@ dict for {group pins} $groups {
     }
 }
 set target [group_mean [dict get $groups ungated]]
+
+# A gate hangs on a leaf of the register tree, so its registers come after
+# the ungated ones by the gate and its own tree. A gate that is later by
+# more than 50 ps takes its clock from a buffer higher up the register tree
+# instead, the first one that is early enough and has room for one more
+# load under the fanout limit of eight, and the delay cells below then
+# bring it back to the target.
+proc retap_gate {gate excess} {
+    set pin [get_pins $gate/CLK]
+    set desired [expr {[get_property $pin arrival_max_rise] - $excess}]
+    set current $pin
+    set tap ""
+    while {1} {
+        set cell [driver_cell $current]
+        if {$cell eq "" || ![string match sg13g2_buf_* [get_property $cell ref_name]]} {
+            break
+        }
+        set input [get_pins [get_full_name $cell]/A]
+        set loads [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == input"]
+        if {[llength $loads] < 8} {
+            set tap $input
+            if {[get_property $input arrival_max_rise] <= $desired} {
+                break
+            }
+        }
+        set current $input
+    }
+    if {$tap eq ""} {
+        return
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $tap]]
+    set iterm [[sta::sta_to_db_inst [get_cells $gate]] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $net
+    puts [format "%s: clock taken from %s, %.3f ns earlier" $gate [$net getName] \
+        [expr {[get_property $pin arrival_max_rise] - [get_property $tap arrival_max_rise]}]]
+}
+
+dict for {group pins} $groups {
+    if {$group ne "macros" && $group ne "ungated"} {
+        set excess [expr {[group_mean $pins] - $target}]
+        if {$excess > 0.05} {
+            retap_gate $group $excess
+        }
+    }
+}
+estimate_parasitics -placement
 dict for {group pins} $groups {
     if {$group ne "macros" && $group ne "ungated"} {
         delay_pins "clk $group" [list $group/CLK] $pins $target
