@@ -100,7 +100,7 @@ if {[llength $unclocked] > 0} {
 # clock pin lies ahead of the registers' mean. The skew bound is signoff's
 # own limit for port registers in a block with macros, the larger of 3 % of
 # the period and 500 ps, applied here to the whole spread of the registers.
-set insertion_limit [dict get {slow 3.4 fast 1.7} $corner]
+set insertion_limit [dict get {slow 3.0 fast 1.5} $corner]
 set macro_advance [dict get {slow {0.7 1.3} fast {0.2 0.8}} $corner]
 set clock_offset_limit 0.2
 

@@ -430,24 +430,28 @@ a strip. The ``clk`` tree has three kinds of branch.
    * - branch
      - sinks
      - placement
-   * - register tree
+   * - ungated registers
      - 2,078
-     - ungated registers over the whole die
+     - leaves of the register tree over the whole die
    * - clock gates
      - 22 gates
-     - each gate's own tree below it, the lane gate's 1,557 registers over
-       the whole array band, the row fetch chunks 48 or 144 each
+     - on the macro tree, each with its own tree below it
    * - SRAM clock pins
      - 12
-     - on the gates' trunk, with no registers below them
+     - on the macro tree, beside the gates
 
-The lane gate's branch is the longest, because its registers span 1.8 mm of
-the array band. On the placed development database it reached its registers
-at 2.82 ns at the slow corner, while the register tree and the other gates
-came to 1.90 to 2.35 ns. Every other branch is therefore brought to the lane
-branch with one delay cell at its root (the register tree's root buffer or
-the gate's clock pin), chosen from the kit's delay cells so that the branch
-ends within 50 ps of the lane branch. No chain of buffers serves as delay.
+A gated register is clocked through its gate and the gate's own tree, so it
+comes after an ungated one unless the gate's tree is as short as a leaf
+cluster's. The lane gate drives 1,557 registers over 1.2 mm of the array
+band and came 0.7 ns late. Every gate is therefore cloned before the tree is
+built, so that no copy drives more than 400 registers or spans more than
+600 um, each copy with the registers of its own stretch. The ungated
+registers then set the target. A gate that is still late takes its clock
+from a buffer higher up the tree, and every early gate gets one delay cell at
+its clock pin, chosen from the kit's delay cells so that its registers end
+near the target. No chain of buffers serves as delay, so the insertion delay
+is that of the register tree, about 2.1 ns at the slow corner on the placed
+database.
 
 The SRAM clock pins are clocked 1.0 ns ahead of the registers' mean at the
 slow corner. SRAM inputs need 0.85 to 1.08 ns of hold there, so an SRAM
@@ -469,8 +473,8 @@ The own clock check holds the routed tree to these targets.
      - slow corner
      - fast corner
    * - latest register clock pin
-     - 3.4 ns
-     - 1.7 ns
+     - 3.0 ns
+     - 1.5 ns
    * - spread over the registers of a clock
      - 0.5 ns
      - 0.5 ns
@@ -481,11 +485,12 @@ The own clock check holds the routed tree to these targets.
      - within 0.2 ns
      - within 0.2 ns
 
-The insertion limits allow the lane branch's 2.82 ns and 0.6 ns for the
-routed wires and the repair after the tree, and scale by the fast corner's
-cell delays, about 0.45 of the slow ones. The spread of 0.5 ns is the larger
-of 3 % of the period and 500 ps. The SRAM window is the 1.0 ns target with
-0.3 ns for the routed wires, and 0.45 of it at the fast corner.
+The insertion limit at the slow corner is the register tree's 2.1 ns, half
+the spread allowed below, and 0.6 ns for the routed wires and the repair
+after the tree. The fast limit scales it by the fast corner's delays, about
+half of the slow ones. The spread of 0.5 ns is the larger of 3 % of the
+period and 500 ps. The SRAM window is the 1.0 ns target with 0.3 ns for the
+routed wires, and about half of it at the fast corner.
 
 A one-cycle event of ``clk`` could be missed by ``axil_clk``, so counts and
 states cross as levels and events cross as toggles. A toggle receiver copies

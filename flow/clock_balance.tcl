@@ -172,10 +172,10 @@ proc register_mean_arrival {clock} {
 }
 
 # REGISTER BRANCHES
-# The clock gates hang on the register tree among the ungated registers, so
-# that tree has no root of its own below the root buffer and sets the
-# target. A gate whose registers arrive earlier takes a delay cell at its
-# clock pin, and one that arrives later is reported.
+# The ungated registers sit on leaves all over the register tree, which has
+# no branch root of their own, so they set the target. A gate whose
+# registers arrive earlier takes a delay cell at its clock pin, and one that
+# arrives later is reported.
 set groups [clock_groups clk]
 dict for {group pins} $groups {
     if {$group ne "macros"} {
@@ -184,9 +184,9 @@ dict for {group pins} $groups {
 }
 set target [group_mean [dict get $groups ungated]]
 
-# A gate hangs on a leaf of the register tree, so its registers come after
+# A gate hangs on a leaf of the macro tree, so its registers come after
 # the ungated ones by the gate and its own tree. A gate that is later by
-# more than 50 ps takes its clock from a buffer higher up the register tree
+# more than 50 ps takes its clock from a buffer higher up the tree
 # instead, the first one that is early enough and has room for one more
 # load under the fanout limit of eight, and the delay cells below then
 # bring it back to the target.
