@@ -97,19 +97,21 @@ clock_tree_synthesis \
 # CLOCK FANOUT
 # The tree builder can give a small gated tree a root that drives 16
 # branches. Such a net is split between buffers of eight loads each, so that
-# every branch below it keeps the same depth.
+# every branch below it keeps the same depth. The buffers get plain names,
+# since a name made from a gated net's dotted name is read back from SPEF as
+# a hierarchical path, which left six clock nets without parasitics.
+set split_index 0
 foreach net [get_nets -quiet clknet_*] {
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     if {[llength $loads] <= 8} {
         continue
     }
     set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-    set index 0
     for {set first 0} {$first < [llength $loads]} {incr first 8} {
         insert_buffer -buffer_cell [get_property $driver ref_name] -net $net \
             -load_pins [lrange $loads $first [expr {$first + 7}]] \
-            -buffer_name [get_full_name $net]_split$index
-        incr index
+            -buffer_name clock_split$split_index -net_name clock_split_net$split_index
+        incr split_index
     }
 }
 detailed_placement
