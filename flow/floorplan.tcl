@@ -110,6 +110,14 @@ if {$die_width < $min_width} {
 }
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]
 set die_height [expr {ceil($die_height / $row_height) * $row_height}]
+
+# The outline was frozen with the RTL, at the size that the rule above gave
+# for that netlist. A later netlist that keeps every register is 0.7 % larger
+# and would grow the die by a row, past the specification's limit on the
+# bounding box, so the rule's figure is only reported.
+puts [format "the sizing rule gives %.2f x %.2f um; the frozen outline is kept" $die_width $die_height]
+set die_width 2685.12
+set die_height 1300.32
 set notch_width [expr {round(0.30 * $die_width / $site_width) * $site_width}]
 set notch_height [expr {round(0.35 * $die_height / $row_height) * $row_height}]
 set notch_x [expr {$die_width - $notch_width}]
