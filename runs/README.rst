@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. WNS and TNS are setup at the
 slow corner, hold is the worst hold slack at the fast corner. Each run has
-its record beside this file. The RTL is frozen at 3313b98, with the outline
+its record beside this file. The RTL was frozen at 3313b98 and changed once since, at the result port (ae7c640), with the outline
 that ``first_pass.rst`` states.
 
 .. list-table::
@@ -129,3 +129,23 @@ that ``first_pass.rst`` states.
      - not run
      - 2.913 mm2 L, 57.0 % placed
      - narrow_trial.rst
+   * - closure, run E
+     - 25cbb05
+     - GDS and sign-off
+     - +0.080 (sign-off)
+     - 0
+     - +0.051
+     - 0
+     - 0 (main rules), 0 antenna
+     - 3.134 mm2 L (die one row taller), 56.3 % used
+     - closure.rst
+   * - closure, run F (tree with retapped gates)
+     - 7e84c80, run E's placement
+     - detailed route (stopped in its antenna rounds)
+     - +0.066 (extracted, before the ECO)
+     - 0
+     - -0.154 (before the ECO)
+     - 0
+     - 0 router
+     - as run E
+     - closure.rst

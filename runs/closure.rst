@@ -1,0 +1,365 @@
+Closure on the frozen outline
+=============================
+
+Run D, the first full pass, ended SIGNOFF OPEN with four failed checks
+(``rtl``, ``slack``, ``clocks``, ``electrical``) and the own clock check
+failing. Each class was taken at its cause, judged at placement, at the
+clock tree or at global route on a development build, and then built again
+from a clean clone.
+
+Changes
+-------
+
+Setup at the result port
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eleven of run D's twelve setup misses started at ``m_res_tready``::
+
+    Startpoint: m_res_tready (input port clocked by clk)
+    Endpoint: m_res_tuser[4]$_DFFE_PP_
+                                           -0.5127   slack (VIOLATED)
+
+The record load decode (``record_accept = !m_res_tvalid || m_res_tready``)
+drove the enable of all 69 record flops through an and3_1 at 222 fF and
+an a22oi_1 at 165 fF. A record now loads only into an empty output register
+(ae7c640), so ``m_res_tready`` reaches the valid flag and the handshake
+count alone. Two records leave at least one cycle apart, which the interface
+document states. Records keep their order and the stall rules are unchanged.
+The bench, coverage and mutants pass as before (29 of 30 and 20 of 20, the
+survivor unchanged). The twelfth miss, a lane register at -0.009 ns, reads so in run D::
+
+    Startpoint: lane_half$_SDFF_PN0_
+    Endpoint: u_match_array.LANE[0].u_lane.product_carry_m1[14]$_DFF_P_
+        3.142 ^ lane_half$_SDFF_PN0_/CLK (sg13g2_sdfrbpq_2)      seven delaybuf_* on the way
+        6.521 ^ hold19377/X (sg13g2_dlygate4sd3_1)              four such hold cells, 2.8 ns
+       10.430 ^ ...product_carry_m1[14]$_DFF_P_/CLK            through u_lane_gate, 2.912 ns
+       -0.009   slack (VIOLATED)
+
+The launch register sits on the register tree behind the builder's chain of
+seven ``sg13g2_buf_16`` delay buffers and the capture register behind the
+lane gate, 0.23 ns earlier at the slow corner. At the fast corner the skew
+turns the other way, which is why hold repair put 2.8 ns of delay cells on
+the data path. The cause is the skew between the two branches, which the
+clock tree below removes, so the path gets no change of its own.
+
+Register names for the ``rtl`` check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rtl`` left 8 outputs, 82 registers and 8 macro inputs unmatched in run D
+(23 minutes). Its points file showed merged equal registers (the sign bits
+of the offsets, ``m_res_tdata[7:6]`` and ``[15:14]``, constant ID bits of
+``s_axil_rdata``, ``odd_read_address`` with ``score_lag``), the gradient
+units' state registers recoded to one-hot (``u_cam.state[5]`` only in the
+netlist) and the row fetch capture arrays merged into one 12-bit register.
+Synthesis now maps arrays to registers first, keeps every flip-flop until
+technology mapping, does no FSM recoding, and splits nets before renaming
+the flip-flops (adacd4e).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run D's synthesis
+     - registers kept
+   * - flip-flops
+     - 7,614
+     - 7,740
+   * - logic cells without buffers and ties
+     - 34,170
+     - 34,335
+   * - cell area
+     - 689,342 um2
+     - 694,129 um2
+   * - placed setup WNS, slow
+     - +0.61 ns
+     - +0.453 ns
+   * - ``rtl`` on the placed database
+     - 8 outputs, 82 registers, 8 macro inputs unmatched (run D, final)
+     - 6 of 6 items pass in 65 s
+
+Clock tree
+~~~~~~~~~~
+
+Run D's tree came from the builder's stock balancing: the gates and SRAMs
+on a macro tree, the registers on a register tree, and delay buffers to
+match them. On this landing's placement the builder put 84 to 103
+``delaybuf`` cells into the trees, with eight ``sg13g2_buf_16`` in a chain at
+the root of the register tree (0.9 ns). Its register skew after routing in
+run D was 0.766 ns at the slow corner.
+
+We built the tree in steps and read the branch means (slow corner,
+placement estimate) at each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - ungated registers (ns)
+     - latest branch (ns)
+     - earliest branch (ns)
+   * - builder's delay buffers removed, trunks every 100 um
+     - 2.365
+     - 3.160 (lane gate)
+     - 2.081
+   * - trunks every 200 um
+     - 2.076
+     - 2.817 (lane gate)
+     - 1.904
+   * - delay at the register tree's root to the lane branch
+     - 2.786
+     - 3.527 (lane gate)
+     - 2.728
+   * - gates cloned by span (600 um), balanced to the ungated registers
+     - 2.062
+     - 2.486 (lane copy)
+     - 1.963
+   * - gates cloned by span and count (400), late gates retapped
+     - 2.094
+     - 2.235 (lane copy)
+     - 1.964
+
+The delay at the register tree's root moved the lane gate with it, so the
+target had to be the ungated registers, which sit on leaves all over the
+register tree and have no branch root of their own. The final tree
+(``flow/cts.tcl``, ``flow/clock_balance.tcl``) clones every gate whose
+registers span more than 600 um or number more than 400, builds the trees
+obstruction aware with trunks every 200 um and no delay buffers, puts the
+root buffer beside each clock pin, retaps a late gate from higher up the
+tree and gives each early gate and each SRAM clock pin one delay cell.
+
+Electrical limits and the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run D's ECO repaired capacitance before its antenna rounds, and the diodes
+left 7 drivers at 301 to 319 fF. Every ``repair_design`` now keeps 10 %
+margins on capacitance and slew, and the ECO works in rounds on the
+extracted routes (51b5134): repair, report its own estimate, route what
+changed and its antennas, extract, and go on while a limit or a slack is
+missed. The flow's extraction is sign-off's: nominal rules with the
+capacitance scaled by 1.12 and 0.88, and the ECO reads it by corner.
+
+IR feed points
+~~~~~~~~~~~~~~
+
+Sign-off fed every TopMetal1 strap over its whole length. It now reads the
+chip's feed points, one on each strap at every 200 um row
+(``signoff/aligner.sources.toml``, 198 VDD and 194 VSS points), on run D's
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed
+     - VDD
+     - VSS
+   * - every TopMetal1 strap (run D)
+     - 0.237 %, 2.85 mV
+     - 0.189 %, 2.27 mV
+   * - 200 um crossings (run D's database)
+     - 0.249 %, 2.98 mV
+     - 0.196 %, 2.35 mV
+
+The worst drop lies in the lane clock buffers near (904, 809) um on VDD
+and near (1,330, 684) um on VSS, set by Metal1 and the via stacks rather
+than by the feed.
+
+Four-state reset of the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-reset-netlist`` runs the reset bench on the routed netlist
+with the kit's cell models in Icarus. On run D's netlist all 8 control
+outputs are known for 32 cycles after reset; ``check-reset-netlist-bad``
+fails on ``m_res_tvalid`` alone.
+
+Surviving mutant
+~~~~~~~~~~~~~~~~
+
+The template read enable of ``u_store1`` held at 1 still survives. The
+specification does not state when a store macro is read, and the extra read
+only captures the word already held, which ``row_fetch`` never loads, so no
+port can show it. A count of macro reads would need the bench to look inside
+the design, which the sign-off design check does not allow. It stays listed.
+
+Run E
+-----
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean clone, with the
+flow of 25cbb05 (the CTS stage started again twice on that clone as the
+tree changed, from the same placement). Flow times: synthesis to placement
+13 minutes, the clock tree's last start about 26 (22 of them after the tree was
+built, in balancing and repair), global route with two repair rounds 6,
+detailed route with its antenna rounds 91, the ECO's two rounds 64, final
+and views 10, sign-off 20.
+
+``signoff run`` gave SIGNOFF FAIL with 20 checks passed::
+
+    FAIL  parasitics   0 of 3 items passed, 580 s
+            fail slow_1p08V_125C: 6 of 51843 loaded nets have no or partial parasitics (unrouted or open?):
+            clknet_0_u_row_fetch.IMAGE_CHUNK\[3\].u_gate.u_cell_clone1_gclk, clknet_0_u_row_fetch.IMAGE_CHUNK\[1\].chunk_clock,
+            net19031, net19032, net19033 and 1 more
+    ERROR power        0 of 1 items passed, 916 s
+            error run: the parasitics do not fit the layout (net clknet_0_u_row_fetch.IMAGE_CHUNK\[3\].u_gate.u_cell_clone1_gclk_split019039 not found)
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail die_area_um2: 3.5017e+06 (at most 3.4915e+06)
+
+The other failed checks (``rtl``, ``slack``, ``clocks``, ``electrical``)
+failed only on their pending rows from run D, under which nothing fails any
+more. ``ir`` needs the power run and did not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run D
+     - run E
+   * - setup, func, slow
+     - -0.513 ns, 12 endpoints
+     - +0.080 ns
+   * - hold, fast and slow
+     - +0.045, +0.059 ns
+     - +0.051, +0.088 ns
+   * - shift setup, slow
+     - +14.97 ns
+     - +15.72 ns
+   * - capacitance over 300 fF
+     - 7 drivers, worst 319.2 fF
+     - none
+   * - clock slew over 150 ps (typical)
+     - 2 pins, 193.5 ps
+     - none
+   * - ``rtl``
+     - 8 outputs, 82 registers, 8 macro inputs unmatched, 23 minutes
+     - every item passes, 8 minutes
+   * - clock latency, ``clk``, slow (sign-off)
+     - 2.94 ns
+     - 1.89 ns
+   * - clock skew (sign-off's figure)
+     - not recorded
+     - 0.551 ns
+   * - logic cells
+     - 34,173
+     - 34,335
+   * - die
+     - 2,685.12 x 1,300.32 um
+     - 2,685.12 x 1,304.10 um
+   * - wire length
+     - not recorded
+     - 2.76 m
+   * - router violations, DRC, LVS, antennas
+     - 0, clean, clean, 0
+     - 0, clean, clean, 0
+   * - coverage, mutants
+     - 99.4 / 98.5 %, 29 of 30 and 20 of 20
+     - 99.4 / 98.5 %, 29 of 30 and 20 of 20
+
+The six nets without parasitics lie on the buffers with which the tree stage
+splits a root that drives more than eight branches. They were named after
+their gated net (``clknet_0_u_row_fetch.IMAGE_CHUNK\[1\].chunk_clock_split0``),
+and the SPEF reader takes such a dotted name as a hierarchical path
+(STA-1650, ``net ... not found``). The buffers are named ``clock_split<N>``
+since 4be4230. The die grew by a row because the floorplan still sized the
+outline from the synthesized area, which keeping every register raised by
+0.7 %. It keeps the frozen outline since 5298de6. Neither fix has been
+through a full run yet, and both stand in signoff/pending.
+
+ECO estimate against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``reports/6_eco.rpt`` of run E (worst slack in ns, slow corner for
+setup and both corners for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup, slow
+     - hold, slow
+     - hold, fast
+   * - routed and extracted, before the ECO
+     - +0.134
+     - -0.057
+     - -0.118
+   * - round 1, repair estimate before routing
+     - +0.134
+     - +0.091
+     - +0.050
+   * - round 1, routed and extracted
+     - -0.194
+     - +0.087
+     - +0.049
+   * - round 2, repair estimate before routing
+     - +0.109
+     - +0.087
+     - +0.050
+   * - round 2, routed and extracted
+     - +0.105
+     - +0.088
+     - +0.049
+   * - sign-off
+     - +0.080
+     - +0.088
+     - +0.051
+
+Round 1 repaired 34 electrical misses (``cam_write_data`` flops and
+buffers driving the long write nets to the strips) with 180 new or resized
+cells, whose nets the repair saw only as placement estimates, so its
+estimate was 328 ps better than the routed result. Round 2 repaired the 4
+misses that remained on the extracted routes with 9 cells, and its
+estimate came within 29 ps of sign-off's setup slack and within 2 ps of
+its hold slack. The flow's own extraction and sign-off's differ by 25 ps
+of setup (+0.105 against +0.080 ns), a difference whose cause was not
+traced.
+
+Own checks
+~~~~~~~~~~
+
+On run E's final database, with the checks of 36217e2:
+
+* Scan shift passes: 8 chains, 7,740 flops, 1,137 bits each.
+* Four-state reset passes on the RTL and on the routed netlist (8 control
+  outputs known for 32 cycles).
+* The clock check fails at both corners::
+
+      FAIL clk slow: 7510 register clock pins, insertion delay min 1.575 mean 1.841 max 2.087 ns (limit 3.000), skew 0.512 ns, bound 0.500 ns
+      FAIL clk slow: 12 macro clock pins, min 0.972 mean 1.081 max 1.147 ns, 0.694 to 0.869 ns ahead of the registers' mean (target 0.7 to 1.3)
+      FAIL axil_clk mean minus clk mean at slow: -0.580 ns, limit 0.200 ns
+      PASS clk fast: 7510 register clock pins, insertion delay min 0.739 mean 0.865 max 1.042 ns (limit 1.500), skew 0.303 ns, bound 0.500 ns
+      FAIL axil_clk mean minus clk mean at fast: -0.203 ns, limit 0.200 ns
+
+  The insertion delay fell from 2.94 to 1.84 ns (mean, slow), and the
+  spread from 0.766 to 0.512 ns. The lane gate's copies still come 0.2 to
+  0.4 ns after the ungated registers, and the SRAM pins miss their lead by
+  6 ps because they were balanced on the placement estimate. The
+  ``axil_clk`` tree was balanced to ``clk`` on a placement estimate in which
+  the long net from its south pin to the tree took 1.19 ns, far more than
+  the routed wire, so no delay cell went in and the routed tree is 0.58 ns
+  early. Sign-off times every path between the two clocks with this offset
+  and passes.
+* Utilization of the L on the routed database is 56.3 %, on the L of the
+  grown die.
+
+Run F
+~~~~~
+
+Run F took run E's placement and the tree of 7e84c80, which also retaps a
+late gate from higher up the tree (6 threads). It reached detailed routing
+(0 violations, setup +0.066 ns, hold -0.15 ns before its ECO) and was
+stopped in its antenna rounds, since it could not finish before this
+landing. The clock check of 36217e2 on its routed database, before the
+ECO, gave::
+
+    PASS clk slow: 7510 register clock pins, insertion delay min 1.587 mean 1.844 max 2.010 ns (limit 3.000), skew 0.423 ns, bound 0.500 ns
+    FAIL clk slow: 12 macro clock pins, min 1.047 mean 1.132 max 1.176 ns, 0.668 to 0.797 ns ahead of the registers' mean (target 0.7 to 1.3)
+    FAIL axil_clk mean minus clk mean at slow: -0.594 ns, limit 0.200 ns
+
+The retapping closes the spread. The SRAM lead and the ``axil_clk`` offset
+need the same cure for both: the SRAM pins retapped like the gates rather
+than only delayed, and the ``axil_clk`` balance judged with the root net
+routed, or with a repeater on it, rather than on its placement estimate.
+
+What was not run
+----------------
+
+The narrowed revision was not built on run E's netlist, since run E did not
+pass. The kit's extra DRC rules, density rules and the stricter antenna deck
+were not run. Run F's ECO, sign-off and own checks were not run.

@@ -9,49 +9,52 @@ offsets and the peak score as one 64-bit AXI4-Stream record. It is one flat
 block, `aligner`, in IHP SG13G2 at 133 MHz, with ten SRAM macros on an
 L-shaped outline. The design is **not signed off yet**.
 
-![routed aligner, run D of the first full pass](runs/first_pass/layout_small.png)
+![routed aligner, run E of closure](runs/closure/layout_small.png)
 
 ## Targets and results
 
-Figures come from run D of the first full pass (run record First full pass, in `runs/`):
-`make signoff` on a clean clone at b39e1df, with the RTL of 3313b98.
-Timing figures are the sign-off command's, on the final database with
-extracted parasitics and 5 % OCV.
+Figures come from run E of closure (run record Closure on the frozen
+outline, in `runs/`): `make signoff` on a clean clone with the flow of
+25cbb05. Timing figures are the sign-off command's, on the final database
+with extracted parasitics and 5 % OCV. Run E ended SIGNOFF FAIL, and every
+failed item stands in `signoff/pending`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup -0.513 ns, 12 of 15,822 endpoints, TNS -1.256 ns: **not met** | sign-off `slack`, run D |
-| AXI4-Lite clock | 66.5 MHz, synchronous to `clk` | setup +2.220 ns at the slow corner | sign-off `slack`, run D |
-| hold | uncertainty 50 ps, slow and fast | +0.045 ns (fast), +0.059 ns (slow), both modes | sign-off `slack`, run D |
-| scan shift | 25 MHz | setup +14.97 ns, hold +0.045 ns | sign-off `slack`, mode `shift`, run D |
-| uncertainty, port budgets, modes | as the locked limits | `sdc`, `constrained`, `exceptions`, `corners` pass | sign-off, run D |
-| products per cycle | 16 to 32 | 16 | bench workload, sign-off `goals`, run D |
-| site overhead | under 300 cycles | 18,525 - 18,496 = 29 cycles | bench workload, sign-off `goals`, run D |
-| cells | about 32,000 | 34,173 without buffers and ties (35,469 in all) | sign-off `size`, run D |
-| starting utilization of the L | 50 % | 52.8 % placed, 56.8 % routed | `flow/check_floorplan.tcl`, `make own-checks`, run D |
-| SRAM clocks | ahead of the registers (specification, Clocks and resets) | 0.74 to 1.09 ns ahead at slow, 0.34 to 0.50 ns at fast | `make own-checks`, run D |
-| clock skew | own check bound 0.5 ns | `clk` 0.766 ns at slow: **not met**; 0.336 ns at fast; `axil_clk` 0.164 ns | `make own-checks`, run D |
-| clock slew | 150 ps at typical | 193.5 ps at 2 of 7,615 pins: **not met** | sign-off `clocks`, run D |
-| slew, capacitance, fanout | Liberty and SDC limits | 7 drivers at 301 to 319 fF against 300 fF: **not met** | sign-off `electrical`, run D |
-| static IR drop | 3 % per rail | 0.237 % on VDD, 0.189 % on VSS | sign-off `ir`, run D |
-| DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antenna violations | sign-off `drc`, `lvs`, `antenna`, run D |
-| netlist against RTL | equal | `equiv` and `gatesim` pass; `rtl` leaves 8 outputs unmatched: **open** | sign-off, run D |
-| coverage, mutants | 90 % lines and branches; 85 % of mutants | lines 99.4 %, branches 98.5 %; 29 of 30 and 20 of 20 control mutants caught | sign-off, run D |
-| scan chains, reset | every chain shifts; no control output unknown after reset | 8 chains of the final netlist shift; 8 control outputs known | `make own-checks`, run D |
-| power | | 79.2 mW on the workload at 133 MHz (typical corner) | sign-off `power`, run D |
+| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup +0.080 ns | sign-off `slack`, run E |
+| AXI4-Lite clock | 66.5 MHz, synchronous to `clk` | met within the same figure | sign-off `slack`, run E |
+| hold | uncertainty 50 ps, slow and fast | +0.051 ns (fast), +0.088 ns (slow); shift +0.053 ns | sign-off `slack`, run E |
+| scan shift | 25 MHz | setup +15.72 ns | sign-off `slack`, mode `shift`, run E |
+| uncertainty, port budgets, modes | as the locked limits | `sdc`, `constrained`, `exceptions`, `corners` pass | sign-off, run E |
+| products per cycle | 16 to 32 | 16 | bench workload, sign-off `goals`, run E |
+| site overhead | under 300 cycles | 18,525 - 18,496 = 29 cycles | bench workload, sign-off `goals`, run E |
+| die area (bounding box) | at most 3,491,516 um2 | 3,501,665 um2, one row too tall: **not met** (fixed in 5298de6, not yet run) | sign-off `goals`, run E |
+| cells | about 32,000 | 34,335 without buffers and ties (35,641 in all) | sign-off `size`, run E |
+| utilization of the L | 50 % at sizing | 56.3 % routed | `make own-checks`, run E |
+| clock tree | plan, Clocks and resets: spread 0.5 ns, SRAMs 0.7 to 1.3 ns ahead, `axil_clk` within 0.2 ns | `clk` spread 0.512 ns at slow, SRAMs 0.694 to 0.869 ns ahead, `axil_clk` 0.580 ns early: **not met**; insertion 1.84 ns mean at slow (2.94 ns in run D) | `make own-checks` of 36217e2, run E |
+| clock slew | 150 ps at typical | met | sign-off `clocks`, run E |
+| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off `electrical`, run E |
+| parasitics | every loaded net extracted | 6 clock split nets unannotated: **not met** (fixed in 4be4230, not yet run) | sign-off `parasitics`, run E |
+| power, static IR drop | 3 % per rail, fed at the chip's 200 um rows | not run on run E (same six nets); 0.249 % VDD, 0.196 % VSS on run D's database | sign-off `power`, `ir` |
+| DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antenna violations | sign-off `drc`, `lvs`, `antenna`, run E |
+| netlist against RTL | equal | `rtl`, `equiv` and `gatesim` pass | sign-off, run E |
+| coverage, mutants | 90 % lines and branches; 85 % of mutants | lines 99.4 %, branches 98.5 %; 29 of 30 and 20 of 20 control mutants caught | sign-off, run E |
+| scan chains, reset | every chain shifts; no control output unknown after reset | 8 chains of 7,740 flops shift; 8 control outputs known on the RTL and the routed netlist | `make own-checks`, run E |
 
 Timing is flat: `aligner` has no hardened partition, so the timing that the
 sign-off command reports is the block's flat timing.
 
 ## RTL freeze and outline
 
-The RTL is frozen at 3313b98, the last RTL change, which the routed
-development run called for (run record Clock tree, routing and final
-views). A later RTL change needs a reason from a report, a review or a
+The RTL was frozen at 3313b98 and changed once since, at ae7c640, where a
+result record loads only into an empty output register. Run D's report was
+the reason: eleven setup misses ran from `m_res_tready` through the record
+load decode. A later RTL change needs a reason from a report, a review or a
 failing test, written in its commit.
 
 The frozen outline is the L below, in um, with the notch at the north-east
-corner for the stage-correction block:
+corner for the stage-correction block. `die_area_um2` at most 3,491,516 um2
+is the specification's limit on its bounding box.
 
 | quantity | value |
 |---|---|
@@ -63,42 +66,54 @@ corner for the stage-correction block:
 | area of the L | 3,126,168 um2 |
 | starting utilization of the L | 52.8 % (placed database of run D, `flow/check_floorplan.tcl`) |
 
+The narrowed revision, `aligner_narrow`, starts at y0 = 79.38 um with the
+same frame, north edge and notch (specification, Narrowed revision). Its
+bounding box is 2,685.12 x 1,220.94 um, 3,278,369 um2, against its limit of
+3,282,024 um2.
+
 ## Status
 
-Closed:
+The design is **not signed off**. Neither revision has a SIGNOFF PASS, no
+netlist is frozen for the narrowed revision yet, and release 1.0 is not
+declared.
 
-* Specification, interface and review table (`doc/`).
-* Bit-exact reference model and generated cases (`model/`, `tests/cases/`).
-* Full-size RTL (`rtl/`) and the self-checking testbench (`tb/`): ten runs
-  pass, coverage passes and 49 of 50 mutants are caught. The survivor holds a
-  store's template read enable at 1, which only repeats reads of the address
-  already held, so no output can show it.
-* Constraints for the `func` and `shift` modes, synthesis, floorplan on the
-  L, power grid, scan insertion (eight chains, chain 7 on `axil_clk`),
-  placement, clock trees, routing, the ECO stage on the routed database,
-  fill and GDS, all driven by `make`.
-* The project's own checks (`checks/`): scan shift through all eight chains
-  of the final netlist, four-state reset of the RTL, and clock skew,
-  insertion delay and utilization of the L. Each is seen to fail on a bad
-  input (`make own-checks-bad`).
-* CI runs coverage (90 % of lines and branches) and mutants with the bench.
+Closed in closure (run E):
 
-Open (each miss stands in `signoff/pending` with its figure):
+* Setup at the slow corner (+0.080 ns, from -0.513 ns), capacitance, clock
+  slew and the `rtl` check.
+* The ECO repairs in rounds on the extracted routes until the electrical
+  limits hold; its last estimate came within 29 ps of sign-off's setup
+  slack.
+* The clock tree is built from the pin with no delay chains: gates cloned to
+  at most 400 registers, one delay cell per early branch, SRAMs clocked
+  ahead on their own branch. Insertion fell from 2.94 to 1.84 ns.
+* The IR check reads the chip's feed points (`signoff/aligner.sources.toml`,
+  generated by `flow/feed_points.tcl`).
+* The four-state reset check runs on the routed netlist as well.
 
-* Setup at the slow corner misses by 0.513 ns, on eleven paths from
-  `m_res_tready` to the record registers and one lane register.
-* The `clk` tree spreads 0.766 ns over the registers at the slow corner, and
-  one lane clock net crosses strip 1 with a 193.5 ps slew.
-* 7 drivers load 301 to 319 fF against 300 fF.
-* The `rtl` check cannot pair registers that synthesis merged or rebuilt.
-* The narrowed outline has not been started.
+Open (each miss stands in `signoff/pending`):
+
+* Six clock nets without parasitics, and with them power and IR drop, from
+  the names of the clock split buffers. Fixed in 4be4230, not yet run.
+* The die of run E is one row taller than the frozen outline. Fixed in
+  5298de6, not yet run.
+* The own clock check: a spread of 0.512 ns against 0.5 ns, the SRAM lead 6
+  ps short of 0.7 ns and `axil_clk` 0.58 ns early. Run F's tree, which
+  retaps late gates, spread 0.423 ns after detailed routing but was not
+  finished.
+* The store template read enable held at 1 survives as a mutant. No port can
+  show it, and the specification does not state when a store macro is read.
+* The narrowed revision: its scripts, checks and sign-off configuration are
+  in place and were tried through global route on run D's database (run
+  record Narrowed revision, placement trial), but it has not been built on a
+  netlist that passes.
 
 ## Tools
 
 The project needs the `signoff` command of this machine, which is its
 sign-off: only its SIGNOFF PASS counts as signed off. It also needs Yosys
-with read_slang, OpenROAD, Verilator, Python 3 with NumPy, GNU make and the
-IHP SG13G2 kit in `$PDK_ROOT`.
+with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3
+with NumPy, GNU make and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Commands
 
@@ -113,8 +128,11 @@ the floorplan and scan targets (`make check-floorplan`, and
 |---|---|
 | `make place` | synthesis, floorplan, scan flops, power grid, placement into `build/aligner` |
 | `make final` | clock tree, routing, the ECO stage on the routed database, fill and GDS |
-| `make signoff` | every stage under `build/aligner`, then `signoff run signoff/aligner.toml` and the own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
-| `make own-checks` | scan shift, four-state reset and clock tree checks (`make own-checks-bad` must see each fail) |
+| `make views` | hand-off views into `build/aligner/views`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode |
+| `make narrow` | the narrowed revision into `build/aligner_narrow`, from the frozen final database, with its views |
+| `make signoff` | both revisions to GDS and views, `signoff run` on `signoff/aligner.toml` and `signoff/aligner_narrow.toml`, and the own checks of both (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make own-checks` | scan shift, four-state reset of the RTL and the netlist, clock tree, feed points and LEF checks (`make own-checks-bad` must see each fail) |
+| `make check-narrow-floorplan`, `make check-narrow-pins` | the narrowed revision's floorplan and pin checks (each with a `-bad` target) |
 | `make report` | placed timing, utilization and layout picture |
 | `make early` | `signoff run --early` on the placed database |
 | `make function` | the sign-off command's function checks |
@@ -132,6 +150,8 @@ Each stage reruns only when the content of its inputs changes.
 | `model/` | reference model and case generator |
 | `tests/cases/` | generated cases and the floorplan check's bad input |
 | `constraints/` | one SDC for each mode |
-| `flow/` | Yosys and OpenROAD scripts, one for each stage |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | Yosys and OpenROAD scripts, one for each stage, and the view writers |
+| `eco/` | the narrowed revision's own scripts and checks |
+| `signoff/` | sign-off configurations of both revisions, the locked limits, the generated feed points and the pending list |
+| `checks/` | the project's own checks: scan shift, four-state reset, clock tree, LEF |
 | `runs/` | run table and records |
