@@ -257,7 +257,14 @@ splits a root that drives more than eight branches. They were named after
 their gated net (``clknet_0_u_row_fetch.IMAGE_CHUNK\[1\].chunk_clock_split0``),
 and the SPEF reader takes such a dotted name as a hierarchical path
 (STA-1650, ``net ... not found``). The buffers are named ``clock_split<N>``
-since 4be4230. The die grew by a row because the floorplan still sized the
+since 4be4230. To confirm the cause we renamed the ten split buffers so on a
+copy of run E's final database (four of them carried brackets) and ran
+``signoff run --only parasitics,power,ir`` on it: every net was annotated
+at all three corners, power came to 76.0 mW on the workload at the typical
+corner (79.2 mW in run D), and the static IR drop, fed at the chip's 198 VDD
+and 194 VSS points, to 0.229 % on VDD (2.75 mV at ``clkbuf_leaf_157_clk_regs``,
+(1,862, 1,133) um) and 0.185 % on VSS (2.22 mV, (1,337, 676) um). The
+renamed copy is a check of the cause only, not a deliverable. The die grew by a row because the floorplan still sized the
 outline from the synthesized area, which keeping every register raised by
 0.7 %. It keeps the frozen outline since 5298de6. Neither fix has been
 through a full run yet, and both stand in signoff/pending.

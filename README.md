@@ -35,7 +35,7 @@ failed item stands in `signoff/pending`.
 | clock slew | 150 ps at typical | met | sign-off `clocks`, run E |
 | slew, capacitance, fanout | Liberty and SDC limits | met | sign-off `electrical`, run E |
 | parasitics | every loaded net extracted | 6 clock split nets unannotated: **not met** (fixed in 4be4230, not yet run) | sign-off `parasitics`, run E |
-| power, static IR drop | 3 % per rail, fed at the chip's 200 um rows | not run on run E (same six nets); 0.249 % VDD, 0.196 % VSS on run D's database | sign-off `power`, `ir` |
+| power, static IR drop | 3 % per rail, fed at the chip's 200 um rows | not run on run E (same six nets); on a copy with the split buffers renamed 76.0 mW, 0.229 % VDD, 0.185 % VSS | sign-off `power`, `ir`, run E |
 | DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antenna violations | sign-off `drc`, `lvs`, `antenna`, run E |
 | netlist against RTL | equal | `rtl`, `equiv` and `gatesim` pass | sign-off, run E |
 | coverage, mutants | 90 % lines and branches; 85 % of mutants | lines 99.4 %, branches 98.5 %; 29 of 30 and 20 of 20 control mutants caught | sign-off, run E |
