@@ -170,4 +170,10 @@ include checks/reset_netlist.mk
 include flow/views.mk
 
 # NARROWED REVISION
+# The narrowed rules call this Makefile again on the narrowed folder, with
+# NARROW_STAGE set, to run the frozen build's stages there. The narrowed
+# rules are left out of that call, or their own checkpoints' rules would
+# call it again without end.
+ifndef NARROW_STAGE
 include eco/narrow.mk
+endif

@@ -56,7 +56,7 @@ $(NARROW_OUT)/scan_chains.txt: $(FROZEN_OUT)/scan_chains.txt
 # frozen build's own rules and scripts, run on the narrowed folder. The
 # checkpoint before each is taken as it stands (make -o), so that make does
 # not go back to synthesis for it.
-FROZEN_RULES = $(MAKE) -f Makefile OUT=$(NARROW_OUT)
+FROZEN_RULES = $(MAKE) -f Makefile OUT=$(NARROW_OUT) NARROW_STAGE=1
 
 $(NARROW_OUT)/3_2_pdn.odb: $(NARROW_OUT)/3_1_scan.odb FORCE
 	$(FROZEN_RULES) -o $< pdn

@@ -50,6 +50,66 @@ foreach port {clk axil_clk} {
 }
 detailed_placement
 estimate_parasitics -placement
+# ROOT TRUNKS
+# From the south pins the root nets run 700 to 1,900 um to the first
+# buffers of their trees. Unbuffered, such a net was estimated at 0.7 ns
+# from placement and came out at 0.19 ns once routed on the upper layers,
+# which left axil_clk 0.6 ns early after routing although it had been
+# balanced. Each root net gets a buffer at the centre of its loads and a
+# chain of repeaters every 300 um back to the root buffer, so that no
+# clock net is long enough for the estimate to be far from its route.
+proc inst_xy {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+proc trunk_root_net {port} {
+    set block [ord::get_db_block]
+    set root [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    set net [[$root findITerm X] getNet]
+    set loads {}
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
+            lassign [inst_xy [$iterm getInst]] x y
+            set x_sum [expr {$x_sum + $x}]
+            set y_sum [expr {$y_sum + $y}]
+        }
+    }
+    set centre [list [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}]]
+    lassign [inst_xy $root] x0 y0
+    set distance [expr {abs([lindex $centre 0] - $x0) + abs([lindex $centre 1] - $y0)}]
+    if {$distance < 400} {
+        puts [format "%s: root net of %s reaches its loads' centre in %.0f um, no trunk" $port [$root getName] $distance]
+        return
+    }
+    set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $pins -location $centre \
+        -buffer_name ${port}_trunk0 -net_name ${port}_trunk_net0
+    set count 1
+    set previous [get_pins [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]]/A]
+    lassign $centre x y
+    while {abs($x - $x0) + abs($y - $y0) > 400} {
+        set step 300.0
+        set dy [expr {min($step, abs($y0 - $y))}]
+        set y [expr {$y + ($y0 > $y ? $dy : -$dy)}]
+        set step [expr {$step - $dy}]
+        set dx [expr {min($step, abs($x0 - $x))}]
+        set x [expr {$x + ($x0 > $x ? $dx : -$dx)}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $previous] -load_pins $previous -location [list $x $y] \
+            -buffer_name ${port}_trunk$count -net_name ${port}_trunk_net$count
+        set previous [get_pins [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $previous] -filter "direction == output"]]]/A]
+        incr count
+    }
+    puts [format "%s: trunk of %d buffers over %.0f um from %s to its %d loads" $port $count $distance [$root getName] [llength $loads]]
+}
+foreach port {clk axil_clk} {
+    trunk_root_net $port
+}
+detailed_placement
+estimate_parasitics -placement
 
 # BRANCHES
 # A branch is the part of a tree that feeds one group of sinks: the
@@ -191,7 +251,10 @@ set target [group_mean [dict get $groups ungated]]
 # load under the fanout limit of eight, and the delay cells below then
 # bring it back to the target.
 proc retap_gate {gate excess} {
-    set pin [get_pins $gate/CLK]
+    retap_pin $gate/CLK $excess
+}
+proc retap_pin {pin_name excess} {
+    set pin [get_pins $pin_name]
     set desired [expr {[get_property $pin arrival_max_rise] - $excess}]
     set current $pin
     set tap ""
@@ -214,11 +277,12 @@ proc retap_gate {gate excess} {
         return
     }
     set net [sta::sta_to_db_net [get_nets -of_objects $tap]]
-    set iterm [[sta::sta_to_db_inst [get_cells $gate]] findITerm CLK]
+    set iterm [sta::sta_to_db_pin $pin]
+    set before [get_property $pin arrival_max_rise]
     $iterm disconnect
     $iterm connect $net
-    puts [format "%s: clock taken from %s, %.3f ns earlier" $gate [$net getName] \
-        [expr {[get_property $pin arrival_max_rise] - [get_property $tap arrival_max_rise]}]]
+    puts [format "%s: clock taken from %s, whose driver's input is at %.3f ns, pin at %.3f ns before" $pin_name [$net getName] \
+        [get_property $tap arrival_max_rise] $before]
 }
 
 dict for {group pins} $groups {
@@ -248,9 +312,19 @@ dict for {group pins} [clock_groups clk] {
 # SRAM ADVANCE
 # SRAM inputs need 0.85 to 1.08 ns of hold at the slow corner, and the
 # read paths are the tightest in the block, so the SRAMs stay on the short
-# macro tree and are clocked 1.0 ns ahead of the registers' mean. Each SRAM
-# clock pin that comes out earlier than that gets its own delay cell.
+# macro tree and are clocked 1.0 ns ahead of the registers' mean. The
+# builder hangs them at the depth of the clock gates, about 0.7 ns ahead,
+# so an SRAM clock pin that is later than its target takes its clock from a
+# buffer higher up the tree, as a late gate does, and each pin that comes
+# out earlier than the target gets its own delay cell.
 set macro_target [expr {[register_mean_arrival clk] - 1.0}]
+foreach pin $macro_clock_pins {
+    set excess [expr {[get_property [get_pins $pin] arrival_max_rise] - $macro_target}]
+    if {$excess > 0.05} {
+        retap_pin $pin $excess
+        estimate_parasitics -placement
+    }
+}
 foreach pin $macro_clock_pins {
     delay_pins "clk $pin" [list $pin] [list $pin] $macro_target
 }

@@ -62,6 +62,39 @@ foreach inst [$block getInsts] {
 }
 puts "removed $diodes diodes and [expr {$cells_before - [llength [$block getInsts]]}] buffers and dummy loads"
 
+# CLOCK GATE CLONES
+# The frozen tree stage cloned each large clock gate by the registers'
+# places in the frozen outline. The clones are merged back into their
+# gate, whose registers they take again, so that the tree stage clones the
+# gates afresh for the narrowed placement under the same names.
+set merged 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(.*)_clone[0-9]+$} [$inst getName] -> base] || [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set gate [$block findInst $base]
+    if {$gate eq "NULL" || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+        fail "clock gate clone [$inst getName] has no gate $base"
+    }
+    foreach pin {CLK GATE SCE} {
+        if {[[$inst findITerm $pin] getNet] ne [[$gate findITerm $pin] getNet]} {
+            fail "clock gate clone [$inst getName] differs from $base at $pin"
+        }
+    }
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set clone_net [[$inst findITerm GCLK] getNet]
+    foreach iterm [$clone_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $gate_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $clone_net
+    incr merged
+}
+puts "merged $merged clock gate clones into their gates"
+
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus NONE
