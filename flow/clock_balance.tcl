@@ -246,50 +246,76 @@ set target [group_mean [dict get $groups ungated]]
 
 # A gate hangs on a leaf of the macro tree, so its registers come after
 # the ungated ones by the gate and its own tree. A gate that is later by
-# more than 50 ps takes its clock from a buffer higher up the tree
-# instead, the first one that is early enough and has room for one more
-# load under the fanout limit of eight, and the delay cells below then
-# bring it back to the target.
-proc retap_gate {gate excess} {
-    retap_pin $gate/CLK $excess
-}
-proc retap_pin {pin_name excess} {
+# more than 50 ps may take its clock from a buffer higher up the tree, one
+# with room for one more load under the fanout limit of eight, below the
+# trunk. Each such buffer is tried on the placement estimate, since the
+# wire to a buffer further up can cost more than the levels that it saves.
+# The gate keeps the tap that leaves its registers within 30 ps below and
+# 50 ps above the target, else the latest tap that leaves them early, since
+# the delay cells below can bring an early group to the target but nothing
+# mends a late one, else the earliest tap.
+proc retap_pin {pin_name group target} {
     set pin [get_pins $pin_name]
-    set desired [expr {[get_property $pin arrival_max_rise] - $excess}]
+    set iterm [sta::sta_to_db_pin $pin]
+    set original [$iterm getNet]
+    set candidates [list $original]
     set current $pin
-    set tap ""
-    while {1} {
+    while {[llength $candidates] < 6} {
         set cell [driver_cell $current]
         if {$cell eq "" || ![string match sg13g2_buf_* [get_property $cell ref_name]]} {
             break
         }
         set input [get_pins [get_full_name $cell]/A]
+        set driver [driver_cell $input]
+        if {$driver eq "" || [regexp {_trunk|_root} [get_full_name $driver]]} {
+            break
+        }
         set loads [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == input"]
         if {[llength $loads] < 8} {
-            set tap $input
-            if {[get_property $input arrival_max_rise] <= $desired} {
-                break
-            }
+            lappend candidates [sta::sta_to_db_net [get_nets -of_objects $input]]
         }
         set current $input
     }
-    if {$tap eq ""} {
-        return
+    set results {}
+    foreach net $candidates {
+        if {[$iterm getNet] ne $net} {
+            $iterm disconnect
+            $iterm connect $net
+            estimate_parasitics -placement
+        }
+        lappend results [list [group_mean $group] $net]
     }
-    set net [sta::sta_to_db_net [get_nets -of_objects $tap]]
-    set iterm [sta::sta_to_db_pin $pin]
-    set before [get_property $pin arrival_max_rise]
-    $iterm disconnect
-    $iterm connect $net
-    puts [format "%s: clock taken from %s, whose driver's input is at %.3f ns, pin at %.3f ns before" $pin_name [$net getName] \
-        [get_property $tap arrival_max_rise] $before]
+    set best ""
+    foreach entry [lsort -real -index 0 $results] {
+        set offset [expr {[lindex $entry 0] - $target}]
+        if {$offset >= -0.03 && $offset <= 0.05 && ($best eq "" || abs($offset) < abs([lindex $best 0] - $target))} {
+            set best $entry
+        }
+    }
+    if {$best eq ""} {
+        foreach entry [lsort -real -index 0 $results] {
+            if {[lindex $entry 0] < $target} {
+                set best $entry
+            }
+        }
+    }
+    if {$best eq ""} {
+        set best [lindex [lsort -real -index 0 $results] 0]
+    }
+    set net [lindex $best 1]
+    if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    estimate_parasitics -placement
+    puts [format "%s: clock from %s of %d taps tried, group at %.3f ns (%s), target %.3f ns" $pin_name [$net getName] \
+        [llength $candidates] [lindex $best 0] [join [lmap entry $results {format %.3f [lindex $entry 0]}] " "] $target]
 }
 
 dict for {group pins} $groups {
     if {$group ne "macros" && $group ne "ungated"} {
-        set excess [expr {[group_mean $pins] - $target}]
-        if {$excess > 0.05} {
-            retap_gate $group $excess
+        if {[group_mean $pins] - $target > 0.05} {
+            retap_pin $group/CLK $pins $target
         }
     }
 }
@@ -319,10 +345,8 @@ dict for {group pins} [clock_groups clk] {
 # out earlier than the target gets its own delay cell.
 set macro_target [expr {[register_mean_arrival clk] - 1.0}]
 foreach pin $macro_clock_pins {
-    set excess [expr {[get_property [get_pins $pin] arrival_max_rise] - $macro_target}]
-    if {$excess > 0.05} {
-        retap_pin $pin $excess
-        estimate_parasitics -placement
+    if {[get_property [get_pins $pin] arrival_max_rise] - $macro_target > 0.05} {
+        retap_pin $pin [list $pin] $macro_target
     }
 }
 foreach pin $macro_clock_pins {
