@@ -420,7 +420,13 @@ this requirement.
 Both trees are built from their ports with leaf clusters of eight sinks,
 which Liberty's fanout limit of eight sets, and trunks buffered every 200 um.
 The root buffer of each tree sits beside its pin, so the port drives one
-short net. Leaf clusters keep out of the macro strips, so no leaf net crosses
+short net. Both pins are on the south edge and both trees start 700 to
+1,900 um further north, so from the root buffer a trunk runs to a buffer
+at the centre of the tree's first buffers, with a repeater every 300 um.
+Unbuffered, the ``axil_clk`` root net was estimated at 0.7 ns from placement
+and routed at 0.19 ns, which left the tree balanced on the placed database
+0.6 ns early once routed; a repeated trunk is estimated close to its route.
+Leaf clusters keep out of the macro strips, so no leaf net crosses
 a strip. The ``clk`` tree has three kinds of branch.
 
 .. list-table::
@@ -438,7 +444,7 @@ a strip. The ``clk`` tree has three kinds of branch.
      - on the macro tree, each with its own tree below it
    * - SRAM clock pins
      - 12
-     - on the macro tree, beside the gates
+     - a branch of their own from the top of the tree
 
 A gated register is clocked through its gate and the gate's own tree, so it
 comes after an ungated one unless the gate's tree is as short as a leaf
@@ -446,20 +452,29 @@ cluster's. The lane gate drives 1,557 registers over 1.2 mm of the array
 band and came 0.7 ns late. Every gate is therefore cloned before the tree is
 built, so that no copy drives more than 400 registers or spans more than
 600 um, each copy with the registers of its own stretch. The ungated
-registers then set the target. A gate that is still late takes its clock
-from a buffer higher up the tree, and every early gate gets one delay cell at
-its clock pin, chosen from the kit's delay cells so that its registers end
-near the target. No chain of buffers serves as delay, so the insertion delay
-is that of the register tree, about 2.1 ns at the slow corner on the placed
-database.
+registers then set the target. A gate that is still late may take its
+clock from a buffer higher up the tree, below the trunk and with room under
+the fanout limit. Each such buffer is tried on the placement estimate, since
+the wire to a higher buffer can cost more than the levels that it saves, and
+the gate keeps the tap that leaves its registers nearest the target, or
+else the latest tap that leaves them early. Every early gate then gets one
+delay cell at its clock pin, chosen from the kit's delay cells so that its
+registers end near the target. No chain of buffers serves as delay, so the
+insertion delay is that of the trunk and the register tree, about 2.1 to
+2.3 ns at the slow corner on the placed database.
 
 The SRAM clock pins are clocked 1.0 ns ahead of the registers' mean at the
 slow corner. SRAM inputs need 0.85 to 1.08 ns of hold there, so an SRAM
 clocked with the registers costs two delay cells on nearly every address,
 data and mask pin, and the early clock gives the same time to the SRAM read
-paths, which are the tightest in the block. The SRAMs hang on the short
-trunk of the gates, so each takes at most one delay cell of its own to
-reach its advance. The ``axil_clk`` tree has about a thirtieth of the sinks
+paths, which are the tightest in the block. The tree builder hangs the
+SRAMs beside the gates, whose own trees give them only about 0.7 ns of
+advance, and taps higher up that tree slow every gate below them. The SRAM
+clock pins therefore leave the tree for a branch of their own from its top:
+one buffer for each group of pins within 600 um (a strip 0 macro with the
+one above it in strip 1, and each score macro), fed by repeaters every
+300 um from the trunk's centre buffer, and then one delay cell of their own
+at most to reach their advance. The ``axil_clk`` tree has about a thirtieth of the sinks
 of the ``clk`` tree, so delay cells at its port bring its mean arrival to
 that of ``clk``.
 
@@ -485,9 +500,9 @@ The own clock check holds the routed tree to these targets.
      - within 0.2 ns
      - within 0.2 ns
 
-The insertion limit at the slow corner is the register tree's 2.1 ns, half
-the spread allowed below, and 0.6 ns for the routed wires and the repair
-after the tree. The fast limit scales it by the fast corner's delays, about
+The insertion limit at the slow corner is the trunk and register tree's
+2.1 to 2.3 ns, half the spread allowed below, and 0.45 to 0.65 ns for the
+routed wires and the repair after the tree. The fast limit scales it by the fast corner's delays, about
 half of the slow ones. The spread of 0.5 ns is the larger of 3 % of the
 period and 500 ps. The SRAM window is the 1.0 ns target with 0.3 ns for the
 routed wires, and about half of it at the fast corner.

@@ -63,6 +63,27 @@ proc inst_xy {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
+# Repeaters go in front of the given input pin every 300 um, on the way
+# to the point given, until the last is within 400 um of it.
+proc repeat_back {pin_name x0 y0 prefix} {
+    set previous [get_pins $pin_name]
+    lassign [inst_xy [sta::sta_to_db_inst [get_cells -of_objects $previous]]] x y
+    set count 0
+    while {abs($x - $x0) + abs($y - $y0) > 400} {
+        set step 300.0
+        set dy [expr {min($step, abs($y0 - $y))}]
+        set y [expr {$y + ($y0 > $y ? $dy : -$dy)}]
+        set step [expr {$step - $dy}]
+        set dx [expr {min($step, abs($x0 - $x))}]
+        set x [expr {$x + ($x0 > $x ? $dx : -$dx)}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $previous] -load_pins $previous -location [list $x $y] \
+            -buffer_name $prefix -net_name ${prefix}_net
+        set previous [get_pins [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $previous] -filter "direction == output"]]]/A]
+        incr count
+    }
+    return $count
+}
+set tree_top [dict create]
 proc trunk_root_net {port} {
     set block [ord::get_db_block]
     set root [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
@@ -82,27 +103,16 @@ proc trunk_root_net {port} {
     lassign [inst_xy $root] x0 y0
     set distance [expr {abs([lindex $centre 0] - $x0) + abs([lindex $centre 1] - $y0)}]
     if {$distance < 400} {
+        dict set ::tree_top $port $root
         puts [format "%s: root net of %s reaches its loads' centre in %.0f um, no trunk" $port [$root getName] $distance]
         return
     }
     set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $pins -location $centre \
         -buffer_name ${port}_trunk0 -net_name ${port}_trunk_net0
-    set count 1
-    set previous [get_pins [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]]/A]
-    lassign $centre x y
-    while {abs($x - $x0) + abs($y - $y0) > 400} {
-        set step 300.0
-        set dy [expr {min($step, abs($y0 - $y))}]
-        set y [expr {$y + ($y0 > $y ? $dy : -$dy)}]
-        set step [expr {$step - $dy}]
-        set dx [expr {min($step, abs($x0 - $x))}]
-        set x [expr {$x + ($x0 > $x ? $dx : -$dx)}]
-        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $previous] -load_pins $previous -location [list $x $y] \
-            -buffer_name ${port}_trunk$count -net_name ${port}_trunk_net$count
-        set previous [get_pins [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $previous] -filter "direction == output"]]]/A]
-        incr count
-    }
+    set top [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]]
+    dict set ::tree_top $port $top
+    set count [expr {1 + [repeat_back [$top getName]/A $x0 $y0 ${port}_repeater]}]
     puts [format "%s: trunk of %d buffers over %.0f um from %s to its %d loads" $port $count $distance [$root getName] [llength $loads]]
 }
 foreach port {clk axil_clk} {
@@ -124,6 +134,103 @@ foreach master $macro_masters {
         }
     }
 }
+
+# SRAM BRANCH
+# The builder hangs the SRAMs beside the clock gates, whose own trees give
+# them only about 0.7 ns of advance, and taps higher up that tree slowed
+# every gate below them: on run I's tree the gates then came 0.1 to 0.45 ns
+# late. The SRAM clock pins therefore leave the tree for a short branch of
+# their own from its top: one buffer for each group of pins within 600 um
+# of each other (a macro of strip 0 with the one above it in strip 1, and
+# each score macro), fed by repeaters every 300 um from the trunk's centre
+# buffer, which then drives eight loads at most. Buffers of the tree that
+# are left without a load go.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set top [dict get $tree_top clk]
+set top_net [[$top findITerm X] getNet]
+lassign [inst_xy $top] top_x top_y
+set entries {}
+foreach name $macro_clock_pins {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set box [$iterm getBBox]
+    lappend entries [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $iterm]
+}
+set clusters {}
+foreach entry [lsort -real -index 0 $entries] {
+    set placed 0
+    for {set i 0} {$i < [llength $clusters]} {incr i} {
+        lassign [lindex $clusters $i 0] cx cy
+        if {[llength [lindex $clusters $i]] < 8 && abs([lindex $entry 0] - $cx) + abs([lindex $entry 1] - $cy) <= 600} {
+            lset clusters $i [concat [lindex $clusters $i] [list $entry]]
+            set placed 1
+            break
+        }
+    }
+    if {!$placed} {
+        lappend clusters [list $entry]
+    }
+}
+set old_nets [dict create]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+for {set index 0} {$index < [llength $clusters]} {incr index} {
+    set cluster [lindex $clusters $index]
+    set cx [expr {[tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 0}]] / [llength $cluster]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap entry $cluster {lindex $entry 1}]] / [llength $cluster] - 10.0}]
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock$index]
+    set net [odb::dbNet_create $block sram_clock_net$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $top_net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    foreach entry $cluster {
+        set iterm [lindex $entry 2]
+        dict set old_nets [[$iterm getNet] getName] 1
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_connect
+    estimate_parasitics -placement
+    set repeaters [repeat_back sram_clock$index/A $top_x $top_y sram_clock_repeater]
+    puts [format "SRAM branch %d: %d pins near (%.0f, %.0f) um, %d repeaters from %s" $index [llength $cluster] $cx $cy $repeaters [$top getName]]
+}
+set removed 0
+set pending [dict keys $old_nets]
+while {[llength $pending] > 0} {
+    set name [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0 || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+        lappend pending [$input getName]
+    }
+}
+puts "SRAM branches: [llength $clusters] buffers, $removed tree buffers left without a load removed"
+set top_loads [llength [lsearch -all -exact [lmap iterm [$top_net getITerms] {$iterm getIoType}] INPUT]]
+if {$top_loads > 8} {
+    fail "[$top getName] drives $top_loads loads with the SRAM branches, more than the fanout limit of 8"
+}
+detailed_placement
+estimate_parasitics -placement
 
 proc driver_cell {pin} {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -179,7 +286,9 @@ proc group_mean {pins} {
 # Delay cells go in front of the given pins until the group that they
 # lead to ends within 50 ps of its target. Each cell is the slowest of the
 # list that does not overshoot, and one that would leave the group further
-# from its target than without it is taken out again.
+# from its target than without it is taken out again. Each trial is timed
+# on a new estimate, since a swapped cell's nets read without wires until
+# then: run I's trials overshot by up to 0.25 ns.
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
 set delay_index 0
 
@@ -202,6 +311,7 @@ proc delay_pins {label pins group target} {
         set cell [driver_cell $first]
         foreach master $delay_cells {
             replace_cell $cell $master
+            estimate_parasitics -placement
             if {$target - [group_mean $group] > -0.05} {
                 break
             }
@@ -337,18 +447,10 @@ dict for {group pins} [clock_groups clk] {
 
 # SRAM ADVANCE
 # SRAM inputs need 0.85 to 1.08 ns of hold at the slow corner, and the
-# read paths are the tightest in the block, so the SRAMs stay on the short
-# macro tree and are clocked 1.0 ns ahead of the registers' mean. The
-# builder hangs them at the depth of the clock gates, about 0.7 ns ahead,
-# so an SRAM clock pin that is later than its target takes its clock from a
-# buffer higher up the tree, as a late gate does, and each pin that comes
-# out earlier than the target gets its own delay cell.
+# read paths are the tightest in the block, so the SRAMs are clocked 1.0 ns
+# ahead of the registers' mean. Their branch above reaches them earlier than
+# that, and each SRAM clock pin gets its own delay cell to its target.
 set macro_target [expr {[register_mean_arrival clk] - 1.0}]
-foreach pin $macro_clock_pins {
-    if {[get_property [get_pins $pin] arrival_max_rise] - $macro_target > 0.05} {
-        retap_pin $pin [list $pin] $macro_target
-    }
-}
 foreach pin $macro_clock_pins {
     delay_pins "clk $pin" [list $pin] [list $pin] $macro_target
 }

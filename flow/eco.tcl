@@ -67,6 +67,48 @@ proc net_pins {} {
     return $pins
 }
 
+# DETOURED NETS
+# repair_design judges a net by its Steiner estimate, so a net whose route
+# detours round a macro strip reads clean to it. In run G one xnor2_1 drove
+# a flop 440 um north across strip 1 over 214 fF of routed wire, at 2.73 ns
+# of slew against 2.507 ns, and three rounds left it so. A net whose
+# extracted slew or capacitance still breaks a limit after repair_design
+# gets a buffer beside its driver that takes all its loads.
+proc buffer_detoured_nets {round} {
+    tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+    set nets [dict create]
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+            continue
+        }
+        dict set nets [get_full_name $net] 1
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    foreach name [dict keys $nets] {
+        set net [get_nets $name]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set location [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
+        insert_buffer -net $net -buffer_cell sg13g2_buf_8 \
+            -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+            -buffer_name eco_detour${round}_ -net_name eco_detour_net${round}_
+        incr count
+        puts "round $round: buffer after [get_full_name $driver] on $name"
+    }
+    return $count
+}
+
 # ECO ROUND
 # Repair on the extracted wires, then legalize and route again only what
 # changed. The antenna diodes of the last round count as load in the next
@@ -80,6 +122,8 @@ proc eco_round {round} {
 
     global_route -start_incremental
     repair_design -cap_margin 10 -slew_margin 10
+    set detoured [buffer_detoured_nets $round]
+    tee -file $report -append [list puts "round $round: $detoured buffers on nets whose extracted wires still break a limit"]
     repair_timing -setup -setup_margin 0.03 -repair_tns 100
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
     report_corner_slack $report "round $round after repair, estimated before routing"
