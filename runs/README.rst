@@ -149,3 +149,23 @@ that ``first_pass.rst`` states.
      - 0 router
      - as run E
      - closure.rst
+   * - closure, run G
+     - 8254097
+     - GDS and sign-off (SIGNOFF FAIL: electrical, 5 pins on 2 nets)
+     - +0.215 (sign-off)
+     - 0
+     - +0.019
+     - 0
+     - 0 (main rules), 0 antenna
+     - 3.126 mm2 L, 56.3 % used
+     - closure.rst
+   * - closure, runs H and I (trunks; taps by trial)
+     - f8d74bc, 132b560
+     - detailed route (stopped at this landing)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - as run G
+     - closure.rst

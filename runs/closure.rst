@@ -364,9 +364,170 @@ need the same cure for both: the SRAM pins retapped like the gates rather
 than only delayed, and the ``axil_clk`` balance judged with the root net
 routed, or with a repeater on it, rather than on its placement estimate.
 
+Run G
+-----
+
+Run G is ``make final views``, ``signoff run`` and ``make own-checks`` on a
+clean clone of 8254097 at 8 threads, with the split buffers' plain names
+(4be4230) and the frozen die (5298de6). It ended::
+
+    SIGNOFF FAIL aligner (not signed off): 23 passed; failed: power, ir, parasitics, electrical, goals, record
+
+Four of the six failures are pending rows whose items now pass
+(``nothing fails under the pending row``): parasitics (every loaded net
+annotated), power (76.0 mW), IR drop (0.251 %, fed at the chip's feed
+points) and ``die_area_um2`` (3,491,515 um2, the frozen outline). Their rows
+are gone from ``signoff/pending``. ``record`` failed because the recorded
+figures were run D's (setup -0.513 ns, 79.2 mW, 2.93 m of wire); they were
+recorded again from run G's build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run E
+     - run G
+   * - setup, func, slow
+     - +0.080 ns
+     - +0.215 ns
+   * - hold, func, fast / slow
+     - +0.051 / +0.088 ns
+     - +0.019 / +0.052 ns
+   * - setup, shift, slow
+     - +15.72 ns
+     - +16.01 ns
+   * - die area
+     - 3,501,665 um2
+     - 3,491,515 um2
+   * - power, IR drop
+     - not run
+     - 76.0 mW, 0.251 %
+   * - wire length
+     - 2.93 m (run D)
+     - 2.78 m
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+
+The ECO's figures and sign-off's agree: after routing, round 3 read
++0.215 ns of setup and +0.019 ns of hold at the fast corner on its own
+extraction, and sign-off read the same.
+
+The one check that failed on its own is ``electrical``::
+
+    fail slew/func/slow_1p08V_125C: 5 pins over; worst u_match_array.u_tree.LEVEL[4].row[1]$_DFF_P_/D 2.73 ns (at most 2.507), ANTENNA_84/A 2.73 ns (at most 2.507)
+
+Both nets run from an ``sg13g2_xnor2_1`` at y = 610 um to a flop at
+y = 1,050 um, across strip 1, and their routes go round the strip: 214 fF
+of wire for 440 um between the pins. ``repair_design`` judges a net by
+its Steiner estimate, which is short and clean, so each of the three ECO
+rounds counted the miss and changed nothing. 03154db buffers every net
+whose extracted wires still break a limit after ``repair_design``, beside
+its driver; on a copy of run G's final database with sign-off's
+parasitics it found exactly these two nets.
+
+Own checks on run G: scan shift passes (8 chains, 7,740 flops), four-state
+reset passes on the RTL and the routed netlist, the feed points and the
+LEF pass, utilization of the L is 56.3 %. The clock check fails::
+
+    FAIL clk slow: 7510 register clock pins, insertion delay min 1.597 mean 1.865 max 2.675 ns (limit 3.000), skew 1.078 ns, bound 0.500 ns
+    FAIL clk slow: 12 macro clock pins, min 0.977 mean 1.045 max 1.196 ns, 0.670 to 0.888 ns ahead of the registers' mean (target 0.7 to 1.3)
+    FAIL axil_clk mean minus clk mean at slow: -0.673 ns, limit 0.200 ns
+    FAIL clk fast: 7510 register clock pins, insertion delay min 0.743 mean 0.885 max 1.299 ns (limit 1.500), skew 0.556 ns, bound 0.500 ns
+    PASS clk fast: 12 macro clock pins, min 0.432 mean 0.519 max 0.654 ns, 0.232 to 0.454 ns ahead of the registers' mean (target 0.2 to 0.8)
+    FAIL axil_clk mean minus clk mean at fast: -0.275 ns, limit 0.200 ns
+
+The latest register is a lane register behind a lane gate copy that took
+its clock from the first buffer up the tree with room (7e84c80): the wire
+to that buffer cost more than the levels it saved. Run F's routed tree,
+with the same scripts, had spread 0.423 ns, so the first-tap rule is not
+dependable either way.
+
+Clock tree trials after run G
+-----------------------------
+
+Each trial ran the tree balancing alone on a tree stage's first checkpoint
+(``5_1_tree``), then global route, and read the branch means at the slow
+corner without derates (a development script, not committed).
+
+Run F's routed database shows where the ``axil_clk`` offset comes from.
+Traced from the pin, the root net of ``axil_clk`` runs 1,900 um from the
+buffer beside the south pin to the tree's two first buffers::
+
+    placement estimate   wire19038 out 0.197 ns -> clkbuf_regs_1_axil_clk/A 0.895 ns (slew 1.396 ns)
+    routed, extracted    wire19038 out 0.189 ns -> clkbuf_regs_1_axil_clk/A 0.380 ns (slew 0.397 ns)
+
+The balance had put no delay cell at the port because the estimate made
+``axil_clk`` as late as ``clk``. After routing it was 0.6 ns early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial (tree)
+     - change
+     - registers, placement (ns)
+     - SRAMs ahead (ns)
+     - ``axil_clk`` minus ``clk`` (ns)
+     - verdict
+   * - 1 (run F)
+     - ``repair_clock_nets -max_wire_length 300`` after the root
+     - 1.916 to 2.567
+     - 0.96 to 1.13
+     - -0.009
+     - rejected: it buffered 41 nets inside the tree (88 cells) and spread
+       the registers by 0.65 ns
+   * - 2 (run F)
+     - a buffer at the centre of each root net's loads, repeaters every
+       300 um back to the root buffer; SRAMs retapped like gates
+     - 1.941 to 2.466; global route 2.035 to 2.707
+     - 1.0 to 1.2
+     - -0.087; global route -0.033
+     - kept the trunks (f8d74bc, run H)
+   * - 3 (run F)
+     - gate taps chosen by trial on the estimate
+     - lane gate copies 2.225, 2.317, 2.346, 2.404 against 2.220 with the
+       first rule of choice
+     - 
+     - 
+     - kept, with a rule that prefers an early tap (132b560, run I)
+   * - 4 (run I)
+     - SRAMs retapped before the gates
+     - gates 0.1 to 0.45 late
+     - 
+     - 
+     - rejected: the SRAM taps fill the high nets and slow every gate
+   * - 5 (run I)
+     - SRAM branch from the trunk's centre buffer, six buffers
+     - 1.996 to 2.425; global route 2.096 to 3.057
+     - 0.68 to 1.04; global route 0.96 to 1.13
+     - -0.091; global route -0.027
+     - kept (03154db), with each delay cell trial on a new estimate: one
+       SRAM delay cell overshot by 0.25 ns without it
+
+Trial 5's spread at global route (3.057 ns at the latest register) was not
+traced before this landing; global route read every branch 0.1 to 0.15 ns
+later than the placement estimate, and run F's routed tree 0.1 ns earlier.
+
+Runs H and I
+------------
+
+Run H (f8d74bc, trunks) and run I (132b560, trunks and taps by trial) were
+started from clean clones at 8 threads beside run G. Both were in their
+route stage at this landing and were stopped with it. Their tree stages
+logged, on the placement estimate with the flow's derates: run H gates
+2.197 to 2.620 ns against an ungated mean of 2.288 ns, run I gates 2.197
+to 2.470 ns, and in run I the SRAM taps taken after the gates moved the
+registers' mean to 2.505 ns, which is what trial 4 and 5 answer.
+
 What was not run
 ----------------
 
-The narrowed revision was not built on run E's netlist, since run E did not
-pass. The kit's extra DRC rules, density rules and the stricter antenna deck
-were not run. Run F's ECO, sign-off and own checks were not run.
+The narrowed revision was not built on run G's database. A trial of the
+narrowed flow on run E's final database found two faults of the narrowed
+scripts, both fixed in f8d74bc: the narrowed rules called the Makefile,
+which included them again, so make recursed without end; and the frozen
+gate clones stayed in the narrowed netlist, so the tree stage could not
+clone the gates again under the same names. That trial was stopped at its
+tree stage to free the cores for runs H and I. The kit's extra DRC rules,
+density rules and the stricter antenna deck were not run. Runs H and I did
+not reach their ECO, sign-off or own checks.

@@ -9,37 +9,38 @@ offsets and the peak score as one 64-bit AXI4-Stream record. It is one flat
 block, `aligner`, in IHP SG13G2 at 133 MHz, with ten SRAM macros on an
 L-shaped outline. The design is **not signed off yet**.
 
-![routed aligner, run E of closure](runs/closure/layout_small.png)
+![routed aligner, run G of closure](runs/closure_g/layout_small.png)
 
 ## Targets and results
 
-Figures come from run E of closure (run record Closure on the frozen
-outline, in `runs/`): `make signoff` on a clean clone with the flow of
-25cbb05. Timing figures are the sign-off command's, on the final database
-with extracted parasitics and 5 % OCV. Run E ended SIGNOFF FAIL, and every
-failed item stands in `signoff/pending`.
+Figures come from run G of closure (run record Closure on the frozen
+outline, in `runs/`): `make final views`, `signoff run` and
+`make own-checks` on a clean clone of 8254097. Timing figures are the
+sign-off command's, on the final database with extracted parasitics and
+5 % OCV. Run G ended SIGNOFF FAIL on one check, `electrical`, which stands
+in `signoff/pending` with the own clock check.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup +0.080 ns | sign-off `slack`, run E |
-| AXI4-Lite clock | 66.5 MHz, synchronous to `clk` | met within the same figure | sign-off `slack`, run E |
-| hold | uncertainty 50 ps, slow and fast | +0.051 ns (fast), +0.088 ns (slow); shift +0.053 ns | sign-off `slack`, run E |
-| scan shift | 25 MHz | setup +15.72 ns | sign-off `slack`, mode `shift`, run E |
-| uncertainty, port budgets, modes | as the locked limits | `sdc`, `constrained`, `exceptions`, `corners` pass | sign-off, run E |
-| products per cycle | 16 to 32 | 16 | bench workload, sign-off `goals`, run E |
-| site overhead | under 300 cycles | 18,525 - 18,496 = 29 cycles | bench workload, sign-off `goals`, run E |
-| die area (bounding box) | at most 3,491,516 um2 | 3,501,665 um2, one row too tall: **not met** (fixed in 5298de6, not yet run) | sign-off `goals`, run E |
-| cells | about 32,000 | 34,335 without buffers and ties (35,641 in all) | sign-off `size`, run E |
-| utilization of the L | 50 % at sizing | 56.3 % routed | `make own-checks`, run E |
-| clock tree | plan, Clocks and resets: spread 0.5 ns, SRAMs 0.7 to 1.3 ns ahead, `axil_clk` within 0.2 ns | `clk` spread 0.512 ns at slow, SRAMs 0.694 to 0.869 ns ahead, `axil_clk` 0.580 ns early: **not met**; insertion 1.84 ns mean at slow (2.94 ns in run D) | `make own-checks` of 36217e2, run E |
-| clock slew | 150 ps at typical | met | sign-off `clocks`, run E |
-| slew, capacitance, fanout | Liberty and SDC limits | met | sign-off `electrical`, run E |
-| parasitics | every loaded net extracted | 6 clock split nets unannotated: **not met** (fixed in 4be4230, not yet run) | sign-off `parasitics`, run E |
-| power, static IR drop | 3 % per rail, fed at the chip's 200 um rows | not run on run E (same six nets); on a copy with the split buffers renamed 76.0 mW, 0.229 % VDD, 0.185 % VSS | sign-off `power`, `ir`, run E |
-| DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antenna violations | sign-off `drc`, `lvs`, `antenna`, run E |
-| netlist against RTL | equal | `rtl`, `equiv` and `gatesim` pass | sign-off, run E |
-| coverage, mutants | 90 % lines and branches; 85 % of mutants | lines 99.4 %, branches 98.5 %; 29 of 30 and 20 of 20 control mutants caught | sign-off, run E |
-| scan chains, reset | every chain shifts; no control output unknown after reset | 8 chains of 7,740 flops shift; 8 control outputs known on the RTL and the routed netlist | `make own-checks`, run E |
+| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup +0.215 ns | sign-off `slack`, run G |
+| AXI4-Lite clock | 66.5 MHz, synchronous to `clk` | met within the same figure | sign-off `slack`, run G |
+| hold | uncertainty 50 ps, slow and fast | +0.019 ns (fast), +0.052 ns (slow); shift +0.019 ns | sign-off `slack`, run G |
+| scan shift | 25 MHz | setup +16.01 ns | sign-off `slack`, mode `shift`, run G |
+| uncertainty, port budgets, modes | as the locked limits | `sdc`, `constrained`, `exceptions`, `corners` pass | sign-off, run G |
+| products per cycle | 16 to 32 | 16 | bench workload, sign-off `goals`, run G |
+| site overhead | under 300 cycles | 18,525 - 18,496 = 29 cycles | bench workload, sign-off `goals`, run G |
+| die area (bounding box) | at most 3,491,516 um2 | 3,491,515 um2 | sign-off `goals`, run G |
+| cells | about 32,000 | 34,335 without buffers and ties (35,641 in all) | sign-off `size`, run G |
+| utilization of the L | 50 % at sizing | 56.3 % routed | `make own-checks`, run G |
+| clock tree | plan, Clocks and resets: spread 0.5 ns, SRAMs 0.7 to 1.3 ns ahead, `axil_clk` within 0.2 ns | `clk` spread 1.078 ns at slow, SRAMs 0.670 to 0.888 ns ahead, `axil_clk` 0.673 ns early: **not met**; insertion 1.87 ns mean at slow | `make own-checks`, run G |
+| clock slew | 150 ps at typical | 114 ps | sign-off `clocks`, run G |
+| slew, capacitance, fanout | Liberty and SDC limits | 5 pins on 2 nets over the slew limit (2.73 ns against 2.507 ns): **not met** | sign-off `electrical`, run G |
+| parasitics | every loaded net extracted | met | sign-off `parasitics`, run G |
+| power, static IR drop | 3 % per rail, fed at the chip's 200 um rows | 76.0 mW, 0.251 % | sign-off `power`, `ir`, run G |
+| DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antenna violations | sign-off `drc`, `lvs`, `antenna`, run G |
+| netlist against RTL | equal | `rtl`, `equiv` and `gatesim` pass | sign-off, run G |
+| coverage, mutants | 90 % lines and branches; 85 % of mutants | lines 99.4 %, branches 98.5 %; 29 of 30 and 20 of 20 control mutants caught | sign-off, run G |
+| scan chains, reset | every chain shifts; no control output unknown after reset | 8 chains of 7,740 flops shift; 8 control outputs known on the RTL and the routed netlist | `make own-checks`, run G |
 
 Timing is flat: `aligner` has no hardened partition, so the timing that the
 sign-off command reports is the block's flat timing.
@@ -77,36 +78,37 @@ The design is **not signed off**. Neither revision has a SIGNOFF PASS, no
 netlist is frozen for the narrowed revision yet, and release 1.0 is not
 declared.
 
-Closed in closure (run E):
+Closed in closure (runs E and G):
 
-* Setup at the slow corner (+0.080 ns, from -0.513 ns), capacitance, clock
-  slew and the `rtl` check.
-* The ECO repairs in rounds on the extracted routes until the electrical
-  limits hold; its last estimate came within 29 ps of sign-off's setup
-  slack.
+* Setup at the slow corner (+0.215 ns in run G, from -0.513 ns in run D),
+  capacitance, clock slew, the `rtl` check, parasitics, power, IR drop and
+  the frozen die area.
+* The ECO repairs in rounds on the extracted routes; in run G its last
+  round read the same setup and hold slack as sign-off (+0.215 and
+  +0.019 ns).
 * The clock tree is built from the pin with no delay chains: gates cloned to
-  at most 400 registers, one delay cell per early branch, SRAMs clocked
-  ahead on their own branch. Insertion fell from 2.94 to 1.84 ns.
+  at most 400 registers, one delay cell per early branch. Insertion fell
+  from 2.94 to 1.87 ns.
 * The IR check reads the chip's feed points (`signoff/aligner.sources.toml`,
   generated by `flow/feed_points.tcl`).
 * The four-state reset check runs on the routed netlist as well.
 
 Open (each miss stands in `signoff/pending`):
 
-* Six clock nets without parasitics, and with them power and IR drop, from
-  the names of the clock split buffers. Fixed in 4be4230, not yet run.
-* The die of run E is one row taller than the frozen outline. Fixed in
-  5298de6, not yet run.
-* The own clock check: a spread of 0.512 ns against 0.5 ns, the SRAM lead 6
-  ps short of 0.7 ns and `axil_clk` 0.58 ns early. Run F's tree, which
-  retaps late gates, spread 0.423 ns after detailed routing but was not
-  finished.
+* Two nets whose routes detour round strip 1 break the slew limit at 5 pins
+  (run G). The ECO buffers such nets since 03154db, not yet run.
+* The own clock check: spread 1.078 ns against 0.5 ns, the SRAM lead 30 ps
+  short of 0.7 ns and `axil_clk` 0.67 ns early (run G). The cause of the
+  offset is the unbuffered root net of `axil_clk`, which the placement
+  estimate made 0.5 ns slower than its route. 03154db gives both root nets
+  repeated trunks, the SRAMs a branch of their own and the late gates taps
+  chosen by trial; it was judged at placement and global route only.
 * The store template read enable held at 1 survives as a mutant. No port can
   show it, and the specification does not state when a store macro is read.
 * The narrowed revision: its scripts, checks and sign-off configuration are
   in place and were tried through global route on run D's database (run
-  record Narrowed revision, placement trial), but it has not been built on a
-  netlist that passes.
+  record Narrowed revision, placement trial) and through placement on run
+  E's, but it has not been built on a netlist that passes.
 
 ## Tools
 
