@@ -6,11 +6,11 @@ aligner,core_area_um2,3.40609e+06
 aligner,die_area_um2,3.49152e+06
 aligner,excepted_endpoints,0
 aligner,exceptions,4
-aligner,hold_slack_ns,0.04517
+aligner,hold_slack_ns,0.019404
 aligner,period_ns,7.518
-aligner,power_mw,79.1599
-aligner,setup_slack_ns,-0.512705
+aligner,power_mw,75.9942
+aligner,setup_slack_ns,0.215473
 aligner,site_overhead_cycles,29
 aligner,synth_cells,35469
 aligner,timed_endpoints,31288
-aligner,wire_length_um,2.93444e+06
+aligner,wire_length_um,2.77794e+06
