@@ -161,7 +161,7 @@ that ``first_pass.rst`` states.
      - closure.rst
    * - closure, runs H and I (trunks; taps by trial)
      - f8d74bc, 132b560
-     - detailed route (stopped at this landing)
+     - H routed, stopped before its ECO (axil_clk offset -0.036 ns routed); I stopped in detailed route
      - not read
      - not read
      - not read

@@ -512,8 +512,41 @@ Runs H and I
 ------------
 
 Run H (f8d74bc, trunks) and run I (132b560, trunks and taps by trial) were
-started from clean clones at 8 threads beside run G. Both were in their
-route stage at this landing and were stopped with it. Their tree stages
+started from clean clones at 8 threads beside run G. Run I was stopped in
+detailed routing to free the cores. Run H finished its route stage and was
+stopped before its ECO. The clock check of 36217e2 on run H's routed
+database, before the ECO::
+
+    FAIL clk slow: 7510 register clock pins, insertion delay min 1.819 mean 2.206 max 3.056 ns (limit 3.000), skew 1.237 ns, bound 0.500 ns
+    FAIL clk slow: 12 macro clock pins, min 0.831 mean 1.038 max 1.265 ns, 0.941 to 1.374 ns ahead of the registers' mean (target 0.7 to 1.3)
+    PASS axil_clk mean minus clk mean at slow: -0.036 ns, limit 0.200 ns
+    FAIL clk fast: 7510 register clock pins, insertion delay min 0.827 mean 1.032 max 1.483 ns (limit 1.500), skew 0.656 ns, bound 0.500 ns
+    PASS clk fast: 12 macro clock pins, min 0.382 mean 0.490 max 0.594 ns, 0.438 to 0.651 ns ahead of the registers' mean (target 0.2 to 0.8)
+    PASS axil_clk mean minus clk mean at fast: -0.062 ns, limit 0.200 ns
+
+The trunks close the ``axil_clk`` offset after routing (-0.036 ns against
+-0.673 ns in run G). The spread is not closed, and its latest register is
+the same as in run G. Traced on run H's routed database (slow corner, no
+derates)::
+
+    clkbuf_1_1_0_clk/A                      0.618   fanout 20
+    clkbuf_1_1_1_clk (1589, 529) out        1.124   fanout 8
+    u_lane_gate.u_cell_clone1/CLK (1100, 639)  1.331   slew 0.450
+    u_lane_gate.u_cell_clone1/GCLK          2.089
+    clkbuf_0_..._clone1_gclk/A (1104, 816)  2.122   slew 0.752
+    clkbuf_1_0_0_... (1104, 593) out        2.674
+    clkbuf_3_1__f_... (1048, 609) out       2.845
+    clkbuf_leaf_5_... (1032, 820) out       3.056   LANE[13] product_sum_m1[14]
+
+Three faults show. The gate copy took its clock from a buffer 500 um away
+(the first tap up the tree with room), whose wire gives 0.45 ns of slew at
+the gate. The gate's own output, an ``sg13g2_slgcp_1``, drives its tree's
+root 180 um away at 0.75 ns of slew. And the gate's tree runs back and
+forth across strip 1 (y = 816, 593, 609, 820 um) for registers on both
+sides of it. ``clkbuf_1_1_0_clk`` drives 20 loads after the SRAM and gate
+taps of this version, over the fanout limit of eight; 03154db takes the
+SRAMs off the tree and tries each tap, but does not yet mend the other two
+faults. Their tree stages
 logged, on the placement estimate with the flow's derates: run H gates
 2.197 to 2.620 ns against an ungated mean of 2.288 ns, run I gates 2.197
 to 2.470 ns, and in run I the SRAM taps taken after the gates moved the
@@ -530,4 +563,7 @@ gate clones stayed in the narrowed netlist, so the tree stage could not
 clone the gates again under the same names. That trial was stopped at its
 tree stage to free the cores for runs H and I. The kit's extra DRC rules,
 density rules and the stricter antenna deck were not run. Runs H and I did
-not reach their ECO, sign-off or own checks.
+not reach their ECO, sign-off or own checks. Run J, a clean clone of
+e100c68 with the flow of 03154db, was started at 8 threads and stopped at
+this landing in its tree stage, where its SRAM branches came out as in
+trial 5 (six buffers, 13 repeaters).

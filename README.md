@@ -100,9 +100,11 @@ Open (each miss stands in `signoff/pending`):
 * The own clock check: spread 1.078 ns against 0.5 ns, the SRAM lead 30 ps
   short of 0.7 ns and `axil_clk` 0.67 ns early (run G). The cause of the
   offset is the unbuffered root net of `axil_clk`, which the placement
-  estimate made 0.5 ns slower than its route. 03154db gives both root nets
-  repeated trunks, the SRAMs a branch of their own and the late gates taps
-  chosen by trial; it was judged at placement and global route only.
+  estimate made 0.5 ns slower than its route. Repeated trunks on both root
+  nets brought the offset to -0.036 ns on run H's routed tree, whose spread
+  still comes from one lane gate copy's slow clock input, weak output and
+  tree across strip 1. 03154db adds an SRAM branch of its own and gate taps
+  chosen by trial, judged at placement and global route only.
 * The store template read enable held at 1 survives as a mutant. No port can
   show it, and the specification does not state when a store macro is read.
 * The narrowed revision: its scripts, checks and sign-off configuration are
