@@ -560,8 +560,10 @@ narrowed flow on run E's final database found two faults of the narrowed
 scripts, both fixed in f8d74bc: the narrowed rules called the Makefile,
 which included them again, so make recursed without end; and the frozen
 gate clones stayed in the narrowed netlist, so the tree stage could not
-clone the gates again under the same names. That trial was stopped at its
-tree stage to free the cores for runs H and I. The kit's extra DRC rules,
+clone the gates again under the same names. With both fixed, the trial's
+tree stage cloned the gates afresh for the narrowed placement (the lane
+gate into four copies of 387 to 390 registers), and the trial was then
+stopped in that stage to free the cores for runs H and I. The kit's extra DRC rules,
 density rules and the stricter antenna deck were not run. Runs H and I did
 not reach their ECO, sign-off or own checks. Run J, a clean clone of
 e100c68 with the flow of 03154db, was started at 8 threads and stopped at
