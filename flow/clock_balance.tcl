@@ -286,9 +286,13 @@ proc group_mean {pins} {
 # Delay cells go in front of the given pins until the group that they
 # lead to ends within 50 ps of its target. Each cell is the slowest of the
 # list that does not overshoot, and one that would leave the group further
-# from its target than without it is taken out again. Each trial is timed
-# on a new estimate, since a swapped cell's nets read without wires until
-# then: run I's trials overshot by up to 0.25 ns.
+# from its target than without it is taken out again. Each inserted cell
+# is timed on a new estimate, since nets that were joined by odb read
+# without wires until then: run I's trials overshot by up to 0.25 ns. The
+# resizer keeps the estimate of a swapped cell's nets itself (a trial on
+# the tree stage of run J read the same arrival before and after a new
+# estimate), so the swaps are timed without one, and the step's result is
+# read on a new estimate again.
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
 set delay_index 0
 
@@ -311,7 +315,6 @@ proc delay_pins {label pins group target} {
         set cell [driver_cell $first]
         foreach master $delay_cells {
             replace_cell $cell $master
-            estimate_parasitics -placement
             if {$target - [group_mean $group] > -0.05} {
                 break
             }

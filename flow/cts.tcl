@@ -17,29 +17,74 @@ file delete $report
 # 0.3 ns later. A gate is cloned so that no copy drives more than 400
 # registers or spans more than 600 um, and each copy takes the registers of
 # its own stretch, sorted by x, so every gated tree stays as short as the
-# register tree. The clones share the gate's inputs.
+# register tree. Registers north and south of strip 1 go to different
+# copies, since a tree across the strip detours round its macros: in run H
+# a lane gate copy's tree crossed it four times. The clones share the
+# gate's inputs.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set strip1_y {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^u_store1[./]} [$inst getName]]} {
+        lappend strip1_y [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
+    }
+}
+if {[llength $strip1_y] != 4} {
+    fail "expected the four macros of strip 1, found [llength $strip1_y]"
+}
+set strip1_middle [expr {([tcl::mathfunc::min {*}$strip1_y] + [tcl::mathfunc::max {*}$strip1_y]) / 2}]
+
+# Pieces of one side: at most 400 registers and 600 um each, by x.
+proc side_pieces {sinks dbu} {
+    set sinks [lsort -integer -index 0 $sinks]
+    set span [expr {([lindex $sinks end 0] - [lindex $sinks 0 0]) / double($dbu)}]
+    set count [expr {max(1, int(ceil($span / 600.0)), int(ceil([llength $sinks] / 400.0)))}]
+    set size [expr {int(ceil([llength $sinks] / double($count)))}]
+    set pieces {}
+    for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+        lappend pieces [lrange $sinks $first [expr {$first + $size - 1}]]
+    }
+    return $pieces
+}
+
+proc piece_centre {piece} {
+    set x_total 0
+    set y_total 0
+    foreach member $piece {
+        lassign [[[lindex $member 1] getInst] getLocation] x y
+        incr x_total $x
+        incr y_total $y
+    }
+    return [list [expr {$x_total / [llength $piece]}] [expr {$y_total / [llength $piece]}]]
+}
+
 foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
     set gate_inst [sta::sta_to_db_inst $gate]
     set output_net [[$gate_inst findITerm GCLK] getNet]
-    set sinks {}
+    set sides [dict create south {} north {}]
     foreach iterm [$output_net getITerms] {
         if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
             if {[$iterm getInst] ne $gate_inst} {
-                lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+                lassign [[$iterm getInst] getLocation] x y
+                dict lappend sides [expr {$y > $strip1_middle ? "north" : "south"}] [list $x $iterm]
             }
         }
     }
-    set sinks [lsort -integer -index 0 $sinks]
-    set span [expr {([lindex $sinks end 0] - [lindex $sinks 0 0]) / double($dbu)}]
-    set pieces [expr {max(int(ceil($span / 600.0)), int(ceil([llength $sinks] / 400.0)))}]
-    if {$pieces < 2} {
+    set pieces {}
+    set order {south north}
+    if {[llength [dict get $sides north]] > [llength [dict get $sides south]]} {
+        set order {north south}
+    }
+    foreach side $order {
+        if {[llength [dict get $sides $side]] > 0} {
+            lappend pieces {*}[side_pieces [dict get $sides $side] $dbu]
+        }
+    }
+    if {[llength $pieces] < 2} {
         continue
     }
-    set size [expr {int(ceil([llength $sinks] / double($pieces)))}]
-    for {set piece 1} {$piece < $pieces} {incr piece} {
-        set members [lrange $sinks [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]]
+    for {set piece 1} {$piece < [llength $pieces]} {incr piece} {
+        set members [lindex $pieces $piece]
         set name "[$gate_inst getName]_clone$piece"
         set clone [odb::dbInst_create $block [$gate_inst getMaster] $name]
         foreach pin {CLK GATE SCE} {
@@ -48,28 +93,17 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
         set net [odb::dbNet_create $block "${name}_gclk"]
         $net setSigType CLOCK
         [$clone findITerm GCLK] connect $net
-        set x_total 0
-        set y_total 0
         foreach member $members {
             set iterm [lindex $member 1]
             $iterm disconnect
             $iterm connect $net
-            lassign [[$iterm getInst] getLocation] x y
-            incr x_total $x
-            incr y_total $y
         }
-        $clone setLocation [expr {$x_total / [llength $members]}] [expr {$y_total / [llength $members]}]
+        $clone setLocation {*}[piece_centre $members]
         $clone setPlacementStatus PLACED
-        puts [format "%s drives %d of %d registers of %s (span %.0f um)" $name [llength $members] [llength $sinks] [$gate_inst getName] $span]
+        puts [format "%s drives %d registers of %s" $name [llength $members] [$gate_inst getName]]
     }
-    set x_total 0
-    set y_total 0
-    foreach member [lrange $sinks 0 [expr {$size - 1}]] {
-        lassign [[[lindex $member 1] getInst] getLocation] x y
-        incr x_total $x
-        incr y_total $y
-    }
-    $gate_inst setLocation [expr {$x_total / $size}] [expr {$y_total / $size}]
+    $gate_inst setLocation {*}[piece_centre [lindex $pieces 0]]
+    puts [format "%s keeps %d registers in %d pieces" [$gate_inst getName] [llength [lindex $pieces 0]] [llength $pieces]]
 }
 global_connect
 detailed_placement
@@ -112,6 +146,32 @@ foreach net [get_nets -quiet clknet_*] {
             -load_pins [lrange $loads $first [expr {$first + 7}]] \
             -buffer_name clock_split$split_index -net_name clock_split_net$split_index
         incr split_index
+    }
+}
+
+# GATES AT THEIR TREES
+# The tree builder puts a gated tree's root at the centre of its registers,
+# where the gate may not stand: in run H a gate's output ran 180 um to its
+# root at 0.75 ns of slew, since sg13g2_slgcp_1 is the only gate cell. Each
+# gate moves beside the loads of its output, and its input, driven by a
+# tree buffer, takes the longer wire.
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    set gate_inst [sta::sta_to_db_inst $gate]
+    set loads {}
+    foreach iterm [[[$gate_inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $gate_inst} {
+            lappend loads [list 0 $iterm]
+        }
+    }
+    if {[llength $loads] == 0} {
+        fail "clock gate [$gate_inst getName] drives nothing"
+    }
+    lassign [piece_centre $loads] x y
+    lassign [$gate_inst getLocation] gate_x gate_y
+    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+    if {$distance > 20.0} {
+        $gate_inst setLocation $x $y
+        puts [format "%s moved %.0f um to the %d loads of its output" [$gate_inst getName] $distance [llength $loads]]
     }
 }
 detailed_placement
