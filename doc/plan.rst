@@ -451,8 +451,11 @@ comes after an ungated one unless the gate's tree is as short as a leaf
 cluster's. The lane gate drives 1,557 registers over 1.2 mm of the array
 band and came 0.7 ns late. Every gate is therefore cloned before the tree is
 built, so that no copy drives more than 400 registers or spans more than
-600 um, each copy with the registers of its own stretch. The ungated
-registers then set the target. A gate that is still late may take its
+600 um, each copy with the registers of its own stretch and of one side of
+strip 1, since a gated tree across the strip detours round its macros. Once
+the trees are built, each gate moves beside the root of its own tree, since
+sg13g2_slgcp_1 is the only gate cell and drives a long output net slowly.
+The ungated registers then set the target. A gate that is still late may take its
 clock from a buffer higher up the tree, below the trunk and with room under
 the fanout limit. Each such buffer is tried on the placement estimate, since
 the wire to a higher buffer can cost more than the levels that it saves, and

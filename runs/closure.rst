@@ -569,3 +569,70 @@ not reach their ECO, sign-off or own checks. Run J, a clean clone of
 e100c68 with the flow of 03154db, was started at 8 threads and stopped at
 this landing in its tree stage, where its SRAM branches came out as in
 trial 5 (six buffers, 13 repeaters).
+
+Clock trials on run K's tree
+----------------------------
+
+Run K (6a88466) splits each gate's registers by side of strip 1 before
+cloning and moves each gate beside its tree's root once the tree is built.
+Its tree stage logged gate means of 2.212 to 2.527 ns after balancing
+against an ungated mean of 2.365 ns (placement estimate, the flow's
+derates). Its delay-cell swaps ran without a new estimate each, and the
+step's estimate read up to 0.155 ns above the target that the swap had
+met (``u_lane_gate.u_cell_clone3``: 2.520 ns against 2.365 ns), so the
+resizer's own estimate of a swapped cell is not dependable after all; the
+stage took 32 minutes against more than 45 in run J.
+
+Two trials ran on run K's placed database and tree stage with development
+scripts (not committed), read at the slow corner with the flow's derates
+over the 7,510 register clock pins of ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - placement estimate (ns)
+     - global route estimate (ns)
+     - verdict
+   * - 6 (run K's ``5_cts``)
+     - none
+     - 2.084 to 2.540, spread 0.455
+     - 
+     - 
+   * - 6a
+     - a delay cell in front of each leaf buffer whose registers are
+       0.06 ns or more before the mean (cell from a table measured on one
+       leaf: 0.71, 0.39, 0.31, 0.15 ns)
+     - 2.253 to 2.757, spread 0.503
+     - 2.359 to 2.896, spread 0.537
+     - rejected: a level-6 buffer drives registers and leaf buffers on one
+       net, so its delay cell also delayed the leaves below it
+   * - 6b
+     - as 6a, but registers on a net with leaf buffers get an
+       ``sg13g2_buf_8`` of their own (95 cells) and only pure leaves a
+       delay cell (82 cells)
+     - 2.190 to 2.551, spread 0.360
+     - 2.295 to 2.898, spread 0.602
+     - kept for the next run; the late tail at global route remains
+   * - 7 (run K's placement)
+     - the ungated ``clk`` sinks of each side of strip 1 on a root buffer
+       of their own before the tree, built with ``-clk_nets``
+     - gates 3.07 to 3.86 ns against ungated 3.07 ns after balancing
+     - 
+     - rejected: the builder skips a net driven by a clock buffer
+       (CTS-0105); with an ``sg13g2_buf_2`` as side root it builds both
+       sides, but hangs the gates on an unbalanced macro tree of each side
+
+The late tail of trial 6b at global route (p99 2.864 ns against a median
+of 2.531 ns) comes from the level above the leaves crossing strip 1
+(y = 665 to 784 um)::
+
+    2.897 clknet_leaf_28_clk_regs  <- clkbuf_leaf_28 (188, 616) 2.896 <- clkbuf_6_4__f (323, 805) 2.342
+    2.877 clknet_leaf_133_clk_regs <- clkbuf_leaf_133 (1531, 975) 2.874 <- clkbuf_6_54__f (1585, 638) 2.351
+    2.854 clknet_leaf_122_clk_regs <- clkbuf_leaf_122 (1650, 1062) 2.852 <- clkbuf_6_62__f (1721, 574) 2.270
+
+Each level-6 buffer on one side drives leaf buffers 250 to 500 um away on
+the other side, and global route reads 0.5 ns between them. Leaf clusters
+keep out of the strips, but the builder's H-tree does not, so the register
+tree's upper levels cross strip 1 as the gate trees did before 6a88466.
