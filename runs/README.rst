@@ -169,3 +169,23 @@ that ``first_pass.rst`` states.
      - not read
      - as run G
      - closure.rst
+   * - closure, run K (gate copies by side of strip 1; signed off)
+     - 6a88466 (build), ccdc0b6 (sign-off)
+     - GDS, views, sign-off (SIGNOFF PASS at ccdc0b6 after SIGNOFF FAIL on a stale pending row), own checks all pass
+     - +0.162 (sign-off)
+     - 0
+     - +0.051
+     - 0
+     - 0 (main rules), 0 antenna
+     - 3.126 mm2 L, 56.2 % used
+     - closure.rst
+   * - narrowed, run N (on run G's final database)
+     - aa7a5e7
+     - detailed route; ECO running when the session ended
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - 3.278 mm2 bounding box
+     - closure.rst

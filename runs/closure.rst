@@ -570,6 +570,95 @@ e100c68 with the flow of 03154db, was started at 8 threads and stopped at
 this landing in its tree stage, where its SRAM branches came out as in
 trial 5 (six buffers, 13 repeaters).
 
+Run K
+-----
+
+Run K is ``make final views``, ``signoff run signoff/aligner.toml -j 8``
+and ``make -k own-checks`` on a clean clone of 6a88466 at 8 threads, beside
+the narrowed run N at 6 threads. It is the first full run with the ECO's
+buffers on detoured nets (03154db), the SRAM branch, taps by trial, and
+the gate copies split by side of strip 1 with each gate beside its tree's
+root (6a88466). The tree stage took 32 minutes; synthesis to placement 9,
+global route and its repair 5, detailed route with antenna repair 103, the
+three ECO rounds 76, final stage and views 6.
+
+Before the ECO the routed database missed setup by 0.765 ns and broke 36
+electrical limits. The worst path ran from ``m_res_tvalid`` through a
+``sg13g2_nor3_1`` that drove 176 fF at 3.38 ns of slew, a net of the same
+kind as run G's detoured nets. The ECO rounds on the extracted wires::
+
+    routed and extracted, before the ECO   slow setup -0.765  hold 0.026   fast hold 0.011   electrical 36
+    round 1 (1 detoured net buffered, 132 cells, 243 nets rerouted)  slow setup 0.162  hold 0.090  fast hold 0.051  electrical 2
+    round 2 (8 cells, 10 nets)                                       slow setup 0.162  hold 0.090  fast hold 0.051  electrical 1
+    round 3 (1 cell, 2 nets)                                         slow setup 0.162  hold 0.090  fast hold 0.051
+
+The last round's estimate equals sign-off's slack (setup +0.162 ns at
+slow, hold +0.051 ns at fast). Sign-off on the clone of 6a88466::
+
+    FAIL  electrical   19 of 20 items passed, 825 s
+            fail pending/*: nothing fails under the pending row aligner:electrical:*: remove the row
+    SIGNOFF FAIL aligner (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every electrical item passed (worst slew ``u_store1.u_tpl.u_macro/A_DIN[36]``
+0.489 ns against 0.595 ns, worst capacitance 280.5 fF against 300 fF,
+worst fanout 8 against 8); the one failure is the pending row, which
+matched nothing. ccdc0b6 removed it, and ``signoff run
+signoff/aligner.toml -j 8`` again on the same clone, pulled to ccdc0b6
+(pending list and records changed, no input of the build)::
+
+    PASS  electrical   19 of 19 items passed, 361 s
+    PASS  slack        30 of 30 items passed, 364 s
+    PASS  clocks       16 of 16 items passed, 566 s
+    PASS  drc          3 of 3 items passed, 1092 s
+    PASS  lvs          11 of 11 items passed, 1114 s
+    PASS  ir           2 of 2 items passed, 1133 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS aligner: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The other checks passed as in the first sign-off run. The clone has no
+copy of the locked limits beside it, so ``lock`` was not applicable there;
+``signoff run signoff/aligner.toml --only lock`` in the project's own
+checkout at ccdc0b6 gave ``PASS  lock  2 of 2 items passed``.
+
+Figures of run K: setup +0.162 ns (slow), +1.639 ns (typical), +2.190 ns
+(fast); hold +0.090 ns (slow), +0.051 ns (fast); shift setup +15.13 ns and
+hold +0.051 ns; power 77.3 mW (typical, workload); IR drop 0.175 % (VDD)
+and 0.460 % (VSS) from the feed points; clock slew 97.7 ps at typical;
+port skew 0.212 ns (``clk``) and 0.278 ns (``axil_clk``) at slow; die
+3,491,515 um2; 34,335 cells without buffers and ties; mutants 29 of 30,
+lines 99.4 %, branches 98.5 %; DRC, LVS and antennas clean.
+
+Every own check passed (``make -k own-checks``)::
+
+    PASS clk slow: 7510 register clock pins, insertion delay min 1.906 mean 2.143 max 2.332 ns (limit 3.000), skew 0.427 ns, bound 0.500 ns
+    PASS clk slow: 12 macro clock pins, min 1.107 mean 1.173 max 1.266 ns, 0.877 to 1.036 ns ahead of the registers' mean (target 0.7 to 1.3)
+    PASS axil_clk slow: 230 register clock pins, insertion delay min 1.915 mean 2.191 max 2.303 ns (limit 3.000), skew 0.388 ns, bound 0.500 ns
+    PASS axil_clk mean minus clk mean at slow: 0.048 ns, limit 0.200 ns
+    PASS clk fast: 7510 register clock pins, insertion delay min 0.861 mean 0.968 max 1.080 ns (limit 1.500), skew 0.220 ns, bound 0.500 ns
+    PASS clk fast: 12 macro clock pins, min 0.512 mean 0.529 max 0.565 ns, 0.403 to 0.457 ns ahead of the registers' mean (target 0.2 to 0.8)
+    PASS axil_clk fast: 230 register clock pins, insertion delay min 0.860 mean 0.981 max 1.033 ns (limit 1.500), skew 0.173 ns, bound 0.500 ns
+    PASS axil_clk mean minus clk mean at fast: 0.013 ns, limit 0.200 ns
+    SCAN PASS: 8 chains, 7740 flops, 1137 bits each
+    RESET PASS: 8 control outputs known for 32 clk cycles after reset     (RTL and routed netlist)
+    PASS: signoff/aligner.sources.toml matches build/aligner/6_final.odb
+    LEF PASS build/aligner/views/aligner.lef: origin at the die's corner (0, 0), SIZE 2685.12 BY 1300.32, L of 6 vertices on OVERLAP, 12 obstructions on 6 layers clear of the notch, 231 pins
+    utilization of the L 56.2 % (cells 996273 um2, macros 759332 um2, L 3126168 um2)
+
+The routed tree meets every clock target, where the placement estimate of
+the tree stage had read a spread of 0.455 ns and trial 6b's global route
+0.6 ns: the routed ``clk`` spread is 0.427 ns at slow, against 1.078 ns in
+run G and 1.237 ns in run H. The three attempts at the clock class were
+run G (tree from the pin, delay cells per branch), run H (trunks) and run
+K (SRAM branch, taps by trial, gate copies by side and beside their
+roots); the third closed it. Layout picture, congestion map and the worst
+paths of sign-off are in ``runs/closure_k/``.
+
+The netlist that passed is the frozen netlist of the narrowed revision:
+run K's final database, built by 6a88466 and signed off at ccdc0b6. Its
+logical netlist is synthesis's output, unchanged since adacd4e; the
+narrowed revision removes the buffers and rebuilds the trees, so it takes
+from this database the logic, the scan chain order and the pins.
+
 Clock trials on run K's tree
 ----------------------------
 
@@ -636,3 +725,49 @@ Each level-6 buffer on one side drives leaf buffers 250 to 500 um away on
 the other side, and global route reads 0.5 ns between them. Leaf clusters
 keep out of the strips, but the builder's H-tree does not, so the register
 tree's upper levels cross strip 1 as the gate trees did before 6a88466.
+
+Run N
+-----
+
+Run N is the narrowed revision's build, ``make narrow``, at 6 threads on a
+clean clone of aa7a5e7 (narrowed scripts as in f8d74bc, flow of 03154db),
+started beside run K. Run K's database did not exist yet, so its frozen
+start was run G's final database, linked as ``build/aligner`` in the clone
+and kept out of make's reach (``make -o``): the same synthesis netlist and
+scan chain order as run K, but run G's tree, and the tree stage before
+6a88466. Its figures therefore do not sign off the narrowed revision; they
+show how the narrowed flow behaves on the full netlist.
+
+The narrowed tree stage cloned the gates afresh (the window gate of
+``u_ren`` into three copies of 204 to 206 registers) and took 69 minutes
+with a new estimate after every delay-cell swap; its SRAM pins came out
+0.82 to 1.10 ns ahead of the registers' mean (2.299 ns) and ``axil_clk``
+0.071 ns behind ``clk`` on the placement estimate. Global route, from
+the narrowed tree's report::
+
+    global route: Total          2187486        378829           17.32%             0 /  0 /  0
+    after global route, before repair        slow setup -1.083  hold 0.045   fast hold -0.151
+    after global route and repair round 2    slow setup  0.109  hold 0.113   fast hold  0.051
+    router DRC violations 0, antenna violations 2
+    after detailed route, extracted          slow setup -0.431  hold -0.001  fast hold -0.022
+
+Global route used 17.3 % of the narrowed outline's resources, against
+15.2 % on the frozen one, with no overflow. Detailed routing took 127
+minutes at 6 threads beside run K. The ECO's first round estimated setup
++0.228 ns and hold +0.051 ns before routing again, with 34 electrical
+violations before it. The session ended during the ECO, so run N has no
+final database, no views, no sign-off and no own checks; its checkpoints
+up to ``6_route`` stay in its build folder.
+
+What was not run (run K's session)
+----------------------------------
+
+The narrowed revision was not built from run K's database and has no
+sign-off result. ``signoff run --release`` was not run on either
+configuration. The kit's extra DRC rules, density rules and the stricter
+antenna deck were not run on run K. Trial 6b (leaf cells) is not in the
+flow: run K met the clock targets without it. The continuous-integration
+command was not run locally on this session's last commit, which changes
+documents, records and the pending list only; it last ran locally at
+03154db, and the tree stage that 6a88466 changed lies beyond the
+placement that it builds.

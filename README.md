@@ -7,40 +7,43 @@ against the image over a 17 x 17 window of lags with a squared-cosine weight
 of the orientation difference, and sends the best lag with 8-bit subpixel
 offsets and the peak score as one 64-bit AXI4-Stream record. It is one flat
 block, `aligner`, in IHP SG13G2 at 133 MHz, with ten SRAM macros on an
-L-shaped outline. The design is **not signed off yet**.
+L-shaped outline. The frozen revision, `aligner`, is **signed off**:
+SIGNOFF PASS in run K of closure, on the build of 6a88466, signed off at
+ccdc0b6, with every own check passing. The narrowed revision,
+`aligner_narrow`, is **not signed off**, and release 1.0 is not declared.
 
-![routed aligner, run G of closure](runs/closure_g/layout_small.png)
+![routed aligner, run K of closure](runs/closure_k/layout_small.png)
 
 ## Targets and results
 
-Figures come from run G of closure (run record Closure on the frozen
-outline, in `runs/`): `make final views`, `signoff run` and
-`make own-checks` on a clean clone of 8254097. Timing figures are the
-sign-off command's, on the final database with extracted parasitics and
-5 % OCV. Run G ended SIGNOFF FAIL on one check, `electrical`, which stands
-in `signoff/pending` with the own clock check.
+Figures come from run K of closure (run record Closure on the frozen
+outline, in `runs/`): `make final views` and `make own-checks` on a clean
+clone of 6a88466, and `signoff run signoff/aligner.toml` on that build at
+ccdc0b6, which ended `SIGNOFF PASS aligner: 29 passed`. Timing figures are
+the sign-off command's, on the final database with extracted parasitics
+and 5 % OCV.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup +0.215 ns | sign-off `slack`, run G |
-| AXI4-Lite clock | 66.5 MHz, synchronous to `clk` | met within the same figure | sign-off `slack`, run G |
-| hold | uncertainty 50 ps, slow and fast | +0.019 ns (fast), +0.052 ns (slow); shift +0.019 ns | sign-off `slack`, run G |
-| scan shift | 25 MHz | setup +16.01 ns | sign-off `slack`, mode `shift`, run G |
-| uncertainty, port budgets, modes | as the locked limits | `sdc`, `constrained`, `exceptions`, `corners` pass | sign-off, run G |
-| products per cycle | 16 to 32 | 16 | bench workload, sign-off `goals`, run G |
-| site overhead | under 300 cycles | 18,525 - 18,496 = 29 cycles | bench workload, sign-off `goals`, run G |
-| die area (bounding box) | at most 3,491,516 um2 | 3,491,515 um2 | sign-off `goals`, run G |
-| cells | about 32,000 | 34,335 without buffers and ties (35,641 in all) | sign-off `size`, run G |
-| utilization of the L | 50 % at sizing | 56.3 % routed | `make own-checks`, run G |
-| clock tree | plan, Clocks and resets: spread 0.5 ns, SRAMs 0.7 to 1.3 ns ahead, `axil_clk` within 0.2 ns | `clk` spread 1.078 ns at slow, SRAMs 0.670 to 0.888 ns ahead, `axil_clk` 0.673 ns early: **not met**; insertion 1.87 ns mean at slow | `make own-checks`, run G |
-| clock slew | 150 ps at typical | 114 ps | sign-off `clocks`, run G |
-| slew, capacitance, fanout | Liberty and SDC limits | 5 pins on 2 nets over the slew limit (2.73 ns against 2.507 ns): **not met** | sign-off `electrical`, run G |
-| parasitics | every loaded net extracted | met | sign-off `parasitics`, run G |
-| power, static IR drop | 3 % per rail, fed at the chip's 200 um rows | 76.0 mW, 0.251 % | sign-off `power`, `ir`, run G |
-| DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antenna violations | sign-off `drc`, `lvs`, `antenna`, run G |
-| netlist against RTL | equal | `rtl`, `equiv` and `gatesim` pass | sign-off, run G |
-| coverage, mutants | 90 % lines and branches; 85 % of mutants | lines 99.4 %, branches 98.5 %; 29 of 30 and 20 of 20 control mutants caught | sign-off, run G |
-| scan chains, reset | every chain shifts; no control output unknown after reset | 8 chains of 7,740 flops shift; 8 control outputs known on the RTL and the routed netlist | `make own-checks`, run G |
+| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup +0.162 ns | sign-off `slack`, run K |
+| AXI4-Lite clock | 66.5 MHz, synchronous to `clk` | met within the same figure | sign-off `slack`, run K |
+| hold | uncertainty 50 ps, slow and fast | +0.051 ns (fast), +0.090 ns (slow); shift +0.051 ns | sign-off `slack`, run K |
+| scan shift | 25 MHz | setup +15.13 ns | sign-off `slack`, mode `shift`, run K |
+| uncertainty, port budgets, modes | as the locked limits | `sdc`, `constrained`, `exceptions`, `corners` pass | sign-off, run K |
+| products per cycle | 16 to 32 | 16 | bench workload, sign-off `goals`, run K |
+| site overhead | under 300 cycles | 18,525 - 18,496 = 29 cycles | bench workload, sign-off `goals`, run K |
+| die area (bounding box) | at most 3,491,516 um2 | 3,491,515 um2 | sign-off `goals`, run K |
+| cells | about 32,000 | 34,335 without buffers and ties (35,641 in all) | sign-off `size`, run K |
+| utilization of the L | 50 % at sizing | 56.2 % routed | `make own-checks`, run K |
+| clock tree | plan, Clocks and resets: spread 0.5 ns, SRAMs 0.7 to 1.3 ns ahead, `axil_clk` within 0.2 ns | `clk` spread 0.427 ns at slow and 0.220 ns at fast, SRAMs 0.877 to 1.036 ns ahead, `axil_clk` +0.048 ns; insertion 2.14 ns mean at slow | `make own-checks`, run K |
+| clock slew | 150 ps at typical | 97.7 ps | sign-off `clocks`, run K |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 0.489 ns against 0.595 ns, capacitance 280.5 fF against 300 fF | sign-off `electrical`, run K |
+| parasitics | every loaded net extracted | met | sign-off `parasitics`, run K |
+| power, static IR drop | 3 % per rail, fed at the chip's 200 um rows | 77.3 mW, 0.175 % (VDD) and 0.460 % (VSS) | sign-off `power`, `ir`, run K |
+| DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antenna violations | sign-off `drc`, `lvs`, `antenna`, run K |
+| netlist against RTL | equal | `rtl`, `equiv` and `gatesim` pass | sign-off, run K |
+| coverage, mutants | 90 % lines and branches; 85 % of mutants | lines 99.4 %, branches 98.5 %; 29 of 30 and 20 of 20 control mutants caught | sign-off, run K |
+| scan chains, reset | every chain shifts; no control output unknown after reset | 8 chains of 7,740 flops shift; 8 control outputs known on the RTL and the routed netlist | `make own-checks`, run K |
 
 Timing is flat: `aligner` has no hardened partition, so the timing that the
 sign-off command reports is the block's flat timing.
@@ -74,43 +77,51 @@ bounding box is 2,685.12 x 1,220.94 um, 3,278,369 um2, against its limit of
 
 ## Status
 
-The design is **not signed off**. Neither revision has a SIGNOFF PASS, no
-netlist is frozen for the narrowed revision yet, and release 1.0 is not
-declared.
+`aligner` is signed off: run K gave `SIGNOFF PASS aligner: 29 passed` at
+ccdc0b6 on the build of 6a88466, and `make own-checks` passed on the same
+build. The narrowed revision, `aligner_narrow`, is **not signed off**, and
+release 1.0 is not declared.
 
-Closed in closure (runs E and G):
+**Frozen netlist.** The netlist that passed is the frozen netlist of the
+narrowed revision: run K's final database (`build/aligner/6_final.odb` as
+`make final` builds it at 6a88466), whose logical netlist is synthesis's
+output, unchanged since adacd4e. `signoff/aligner_narrow.toml` names that
+database as its `[frozen]` start and that synthesis netlist for `equiv`.
 
-* Setup at the slow corner (+0.215 ns in run G, from -0.513 ns in run D),
+Closed in closure (runs E, G and K):
+
+* Setup at the slow corner (+0.162 ns in run K, from -0.513 ns in run D),
   capacitance, clock slew, the `rtl` check, parasitics, power, IR drop and
   the frozen die area.
-* The ECO repairs in rounds on the extracted routes; in run G its last
-  round read the same setup and hold slack as sign-off (+0.215 and
-  +0.019 ns).
-* The clock tree is built from the pin with no delay chains: gates cloned to
-  at most 400 registers, one delay cell per early branch. Insertion fell
-  from 2.94 to 1.87 ns.
+* Slew: the ECO buffers, beside their driver, nets whose extracted wires
+  still break a limit (03154db); run K's electrical check has no pin over.
+* The ECO repairs in rounds on the extracted routes; in run K its last
+  round read the same setup and hold slack as sign-off (+0.162 and
+  +0.051 ns).
+* The clock tree meets the specification's targets on the routed database
+  (run K): trunks from the pins, an SRAM branch of its own, gate copies by
+  side of strip 1 beside their trees' roots, gate taps and delay cells
+  chosen by trial, and no delay chains. Insertion is 2.14 ns at slow, spread
+  0.427 ns.
 * The IR check reads the chip's feed points (`signoff/aligner.sources.toml`,
   generated by `flow/feed_points.tcl`).
 * The four-state reset check runs on the routed netlist as well.
 
-Open (each miss stands in `signoff/pending`):
+Open:
 
-* Two nets whose routes detour round strip 1 break the slew limit at 5 pins
-  (run G). The ECO buffers such nets since 03154db, not yet run.
-* The own clock check: spread 1.078 ns against 0.5 ns, the SRAM lead 30 ps
-  short of 0.7 ns and `axil_clk` 0.67 ns early (run G). The cause of the
-  offset is the unbuffered root net of `axil_clk`, which the placement
-  estimate made 0.5 ns slower than its route. Repeated trunks on both root
-  nets brought the offset to -0.036 ns on run H's routed tree, whose spread
-  still comes from one lane gate copy's slow clock input, weak output and
-  tree across strip 1. 03154db adds an SRAM branch of its own and gate taps
-  chosen by trial, judged at placement and global route only.
+* The narrowed revision. Run N took it from run G's final database (the
+  same logical netlist and chain order, an older tree) through detailed
+  route and into its ECO, and was ended with the session before its
+  sign-off; it has no sign-off result, and it must be built again from run
+  K's database, the frozen netlist, before its figures count (run record
+  Closure on the frozen outline, Run N).
+* Release 1.0: needs a clean `make signoff` with SIGNOFF PASS on both
+  revisions and `signoff run --release` on both.
 * The store template read enable held at 1 survives as a mutant. No port can
   show it, and the specification does not state when a store macro is read.
-* The narrowed revision: its scripts, checks and sign-off configuration are
-  in place and were tried through global route on run D's database (run
-  record Narrowed revision, placement trial) and through placement on run
-  E's, but it has not been built on a netlist that passes.
+* The delay-cell swaps of the tree stage are timed without a new estimate
+  since 6a88466, and in run K the step's estimate read up to 0.155 ns above
+  the target that a swap had met; the routed tree still met its targets.
 
 ## Tools
 
