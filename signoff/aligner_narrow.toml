@@ -13,8 +13,10 @@ gds = "build/aligner_narrow/6_final.gds"
 figure = "die_area_um2"
 max = 3282024
 
-# Clock trees, repair buffers, diodes and routes are made anew, which
-# [frozen] logic allows. Only the south pins move, to the new south edge
+# The start is the frozen netlist: the frozen revision's final database,
+# signed off in run K of closure, built by 6a88466 and signed off at
+# ccdc0b6. Clock trees, repair buffers, diodes and routes are made anew,
+# which [frozen] logic allows. Only the south pins move, to the new south edge
 # at y = 79.38 um, each keeping its x, layer, shape and order.
 [frozen]
 start = "build/aligner/6_final.odb"
