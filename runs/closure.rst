@@ -653,6 +653,11 @@ K (SRAM branch, taps by trial, gate copies by side and beside their
 roots); the third closed it. Layout picture, congestion map and the worst
 paths of sign-off are in ``runs/closure_k/``.
 
+``runs/signoff.csv`` holds run K's figures, written by a third full run of
+``signoff run signoff/aligner.toml -j 8 --record`` on the same clone at
+ccdc0b6, which ended ``SIGNOFF PASS aligner: 28 passed``, with ``record``
+not applicable since it writes the figures instead of comparing them.
+
 The netlist that passed is the frozen netlist of the narrowed revision:
 run K's final database, built by 6a88466 and signed off at ccdc0b6. Its
 logical netlist is synthesis's output, unchanged since adacd4e; the

@@ -1,16 +1,16 @@
 name,figure,value
 aligner,bench_products,16
 aligner,bench_site_cycles,18525
-aligner,cell_area_um2,1.01651e+06
+aligner,cell_area_um2,996273
 aligner,core_area_um2,3.40609e+06
 aligner,die_area_um2,3.49152e+06
 aligner,excepted_endpoints,0
 aligner,exceptions,4
-aligner,hold_slack_ns,0.019404
+aligner,hold_slack_ns,0.050652
 aligner,period_ns,7.518
-aligner,power_mw,75.9942
-aligner,setup_slack_ns,0.215473
+aligner,power_mw,77.3191
+aligner,setup_slack_ns,0.16215
 aligner,site_overhead_cycles,29
-aligner,synth_cells,35469
-aligner,timed_endpoints,31288
-aligner,wire_length_um,2.77794e+06
+aligner,synth_cells,35641
+aligner,timed_endpoints,31834
+aligner,wire_length_um,2.76499e+06
