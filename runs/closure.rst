@@ -758,11 +758,16 @@ the narrowed tree's report::
 
 Global route used 17.3 % of the narrowed outline's resources, against
 15.2 % on the frozen one, with no overflow. Detailed routing took 127
-minutes at 6 threads beside run K. The ECO's first round estimated setup
-+0.228 ns and hold +0.051 ns before routing again, with 34 electrical
-violations before it. The session ended during the ECO, so run N has no
-final database, no views, no sign-off and no own checks; its checkpoints
-up to ``6_route`` stay in its build folder.
+minutes at 6 threads beside run K. The ECO on the extracted wires::
+
+    routed and extracted, before the ECO   slow setup -0.431  hold -0.001  fast hold -0.022  electrical 34
+    round 1 (2 detoured nets buffered, 119 cells, 215 nets rerouted)  slow setup 0.224  hold 0.130  fast hold 0.049  electrical 5
+    round 2 (9 cells, 15 nets), estimate before routing               slow setup 0.224  hold 0.130  fast hold 0.051
+
+Round 1's router left one antenna violation for the next round. The
+session ended during round 2's routing, so run N has no final database,
+no views, no sign-off and no own checks; its checkpoints up to
+``6_route`` stay in its build folder.
 
 What was not run (run K's session)
 ----------------------------------
