@@ -776,8 +776,6 @@ The narrowed revision was not built from run K's database and has no
 sign-off result. ``signoff run --release`` was not run on either
 configuration. The kit's extra DRC rules, density rules and the stricter
 antenna deck were not run on run K. Trial 6b (leaf cells) is not in the
-flow: run K met the clock targets without it. The continuous-integration
-command was not run locally on this session's last commit, which changes
-documents, records and the pending list only; it last ran locally at
-03154db, and the tree stage that 6a88466 changed lies beyond the
-placement that it builds.
+flow: run K met the clock targets without it. The landing check
+(``.ci/run`` with an empty HOME) passed on a clean clone of 05d8b92; the
+commit after it changes this record only.
