@@ -142,8 +142,10 @@ that shows the case.
      - The start is the frozen revision's final database. ``logic``, pins
        and pin order are kept, and only the south pins are excepted from the
        pins. The narrowed placement keeps the frozen chain order.
-     - sign-off ``frozen`` on ``aligner_narrow``, and the own scan shift
-       check on its netlist
+     - sign-off ``frozen`` on ``aligner_narrow`` (run R: 0 changes of
+       logic, pins and pin order, 22 south pins excepted), and the own scan
+       shift check on its routed netlist (run R: 8 chains of 7,740 flops
+       shift)
    * - 15
      - The frozen floorplan check fails on the narrowed outline. The notch
        becomes 0.372 of the height against 0.35, and the placed cells and
@@ -152,8 +154,9 @@ that shows the case.
      - The narrowed revision has its own settings of the check: the notch's
        inner corner in um, the south edge at y0 and the frozen window's area
        bounds on the narrowed L (48.3 to 60.1 %).
-     - ``make check-narrow-floorplan``, and ``check-narrow-floorplan-bad``,
-       which must fail on the frozen placed database
+     - ``make check-narrow-floorplan`` (run R: 57.0 % of the L, pass), and
+       ``check-narrow-floorplan-bad``, which failed as it must on the frozen
+       placed database (run R)
    * - 16
      - The hand-off LEF claims the neighbours' area. The abstract writer
        takes SIZE from the die's upper corner with the origin at (0, 0), so
@@ -164,9 +167,9 @@ that shows the case.
      - Each LEF has its origin at the die's lower-left corner, SIZE of the
        bounding box, an OVERLAP polygon of the L and no obstruction in the
        notch.
-     - ``make check-lef`` on the views of each revision, and
-       ``check-lef-bad``, which must fail on a LEF with the notch
-       obstruction
+     - ``make check-lef`` on the views of each revision (runs K and R,
+       pass), and ``check-lef-bad``, which failed as it must on a LEF with
+       the notch obstruction of each revision (runs K and R)
    * - 17
      - The array band falls from 130 to 109 rows, so the density that kept
        the camera unit on one side of strip 1 may no longer hold it there.
@@ -175,7 +178,9 @@ that shows the case.
        the camera unit was split (328 cells north of strip 1), so a partial
        blockage above strip 1's west end holds it in the band during global
        placement.
-     - narrowed placement trial, run record Narrowed revision
+     - narrowed placement trial, run record Narrowed revision; run R placed
+       and routed the final netlist with the blockage (global route 16.95 %
+       of resources, no overflow)
    * - 18
      - The frozen netlist is not settled while closure still changes
        synthesis and the result port, so a narrowed build started early
@@ -185,4 +190,4 @@ that shows the case.
      - The narrowed revision starts from the netlist that passes closure,
        named by commit in both configurations and the README.
      - sign-off ``equiv`` and ``frozen`` on ``aligner_narrow`` against that
-       netlist
+       netlist (run R: both pass, start run K's final database)

@@ -708,7 +708,9 @@ trees, repair buffers and routes are made anew on the new floorplan.
   still cross every strap. The Metal5 straps over each SRAM move with
   strip 0.
 * Utilization. The placed cells and macros take 1.660 mm2 of the
-  2.913 mm2 L, 57.0 % (52.8 % frozen). The floorplan check keeps the area
+  2.913 mm2 L, 57.0 % (52.8 % frozen), and 60.4 % once routed with the
+  tree, repair and hold buffers and the diodes (run R of the narrowed
+  revision, against 56.2 % routed on the frozen outline in run K). The floorplan check keeps the area
   bounds of the frozen window, 45 to 56 % of 3.126 mm2 or 1.407 to
   1.751 mm2, which is 48.3 to 60.1 % of the narrowed L.
 * Density. At the frozen density of 0.75 the placer pushed 328 of the
@@ -716,6 +718,14 @@ trees, repair buffers and routes are made anew on the new floorplan.
   the north band. A partial blockage over the 150 um above strip 1's west
   macro, with a fifth of its sites open, holds the unit in the band during
   global placement, and is removed after it.
+
+.. figure:: ../runs/narrow_r/layout.png
+   :width: 100%
+
+   ``aligner_narrow`` routed, run R (run record Narrowed revision on the
+   frozen netlist): strip 0 on the new south edge, the array band of 109
+   rows between the strips, strip 1, the north band and the score pair
+   unchanged, and the notch free.
 
 Sizes and margins
 -----------------

@@ -179,7 +179,7 @@ that ``first_pass.rst`` states.
      - 0 (main rules), 0 antenna
      - 3.126 mm2 L, 56.2 % used
      - closure.rst
-   * - narrowed, run N (on run G's final database)
+   * - narrowed, run N (on run G's final database; superseded by run R)
      - aa7a5e7
      - detailed route; ECO running when the session ended
      - see record
@@ -189,3 +189,23 @@ that ``first_pass.rst`` states.
      - see record
      - 3.278 mm2 bounding box
      - closure.rst
+   * - narrowed, run R (on run K's final database; signed off)
+     - 6a0b17d (build and sign-off)
+     - GDS, views, sign-off (SIGNOFF PASS), narrowed own checks all pass
+     - +0.381 (sign-off)
+     - 0
+     - +0.050
+     - 0
+     - 0 (main rules), 0 antenna
+     - 3.278 mm2 bounding box, 2.913 mm2 L, 60.4 % used
+     - narrow.rst
+   * - release 1.0, both configurations
+     - 6a0b17d, builds of runs K and R
+     - ``signoff run --release`` on both
+     - +0.162 and +0.381
+     - 0
+     - +0.051 and +0.050
+     - 0
+     - 0 (main rules), 0 antenna
+     - as runs K and R
+     - release.rst

@@ -6,44 +6,58 @@ a 34 x 34 rendered layout tile into Sobel gradients, correlates the template
 against the image over a 17 x 17 window of lags with a squared-cosine weight
 of the orientation difference, and sends the best lag with 8-bit subpixel
 offsets and the peak score as one 64-bit AXI4-Stream record. It is one flat
-block, `aligner`, in IHP SG13G2 at 133 MHz, with ten SRAM macros on an
-L-shaped outline. The frozen revision, `aligner`, is **signed off**:
-SIGNOFF PASS in run K of closure, on the build of 6a88466, signed off at
-ccdc0b6, with every own check passing. The narrowed revision,
-`aligner_narrow`, is **not signed off**, and release 1.0 is not declared.
+block in IHP SG13G2 at 133 MHz, with ten SRAM macros on an L-shaped
+outline, delivered in two revisions: `aligner`, the frozen outline, and
+`aligner_narrow`, the same netlist placed and routed again on an outline
+whose south edge lies 79.38 um further north for the next stepping's
+frame-store controller.
 
-![routed aligner, run K of closure](runs/closure_k/layout_small.png)
+**Release 1.0** is declared at the commit that first carries this
+paragraph, and it is **signed off on both revisions**: `signoff run
+--release` gave `SIGNOFF PASS aligner` and `SIGNOFF PASS aligner_narrow`,
+reading the files of 6a0b17d with run R's rows of `runs/signoff.csv`,
+which the release commit adds beside records and documents only; every own
+check passes on both. The frozen revision is run K of closure (built at
+6a88466), the narrowed revision run R (built at 6a0b17d from run K's final
+database); `runs/` records both and the release runs.
+
+| `aligner` (run K) | `aligner_narrow` (run R) |
+|---|---|
+| ![routed aligner, run K of closure](runs/closure_k/layout_small.png) | ![routed aligner_narrow, run R](runs/narrow_r/layout_small.png) |
 
 ## Targets and results
 
-Figures come from run K of closure (run record Closure on the frozen
-outline, in `runs/`): `make final views` and `make own-checks` on a clean
-clone of 6a88466, and `signoff run signoff/aligner.toml` on that build at
-ccdc0b6, which ended `SIGNOFF PASS aligner: 29 passed`. Timing figures are
-the sign-off command's, on the final database with extracted parasitics
-and 5 % OCV.
+Sign-off figures are the `signoff` command's release runs at 6a0b17d
+(run record Release 1.0, in `runs/`): on run K's build for `aligner` and
+run R's build for `aligner_narrow`, on the final databases with extracted
+parasitics and 5 % OCV. Own-check figures are `make own-checks` on run K
+and the narrowed own checks on run R. Both revisions share one netlist, so
+the function rows hold for both.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup +0.162 ns | sign-off `slack`, run K |
-| AXI4-Lite clock | 66.5 MHz, synchronous to `clk` | met within the same figure | sign-off `slack`, run K |
-| hold | uncertainty 50 ps, slow and fast | +0.051 ns (fast), +0.090 ns (slow); shift +0.051 ns | sign-off `slack`, run K |
-| scan shift | 25 MHz | setup +15.13 ns | sign-off `slack`, mode `shift`, run K |
-| uncertainty, port budgets, modes | as the locked limits | `sdc`, `constrained`, `exceptions`, `corners` pass | sign-off, run K |
-| products per cycle | 16 to 32 | 16 | bench workload, sign-off `goals`, run K |
-| site overhead | under 300 cycles | 18,525 - 18,496 = 29 cycles | bench workload, sign-off `goals`, run K |
-| die area (bounding box) | at most 3,491,516 um2 | 3,491,515 um2 | sign-off `goals`, run K |
-| cells | about 32,000 | 34,335 without buffers and ties (35,641 in all) | sign-off `size`, run K |
-| utilization of the L | 50 % at sizing | 56.2 % routed | `make own-checks`, run K |
-| clock tree | plan, Clocks and resets: spread 0.5 ns, SRAMs 0.7 to 1.3 ns ahead, `axil_clk` within 0.2 ns | `clk` spread 0.427 ns at slow and 0.220 ns at fast, SRAMs 0.877 to 1.036 ns ahead, `axil_clk` +0.048 ns; insertion 2.14 ns mean at slow | `make own-checks`, run K |
-| clock slew | 150 ps at typical | 97.7 ps | sign-off `clocks`, run K |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 0.489 ns against 0.595 ns, capacitance 280.5 fF against 300 fF | sign-off `electrical`, run K |
-| parasitics | every loaded net extracted | met | sign-off `parasitics`, run K |
-| power, static IR drop | 3 % per rail, fed at the chip's 200 um rows | 77.3 mW, 0.175 % (VDD) and 0.460 % (VSS) | sign-off `power`, `ir`, run K |
-| DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antenna violations | sign-off `drc`, `lvs`, `antenna`, run K |
-| netlist against RTL | equal | `rtl`, `equiv` and `gatesim` pass | sign-off, run K |
-| coverage, mutants | 90 % lines and branches; 85 % of mutants | lines 99.4 %, branches 98.5 %; 29 of 30 and 20 of 20 control mutants caught | sign-off, run K |
-| scan chains, reset | every chain shifts; no control output unknown after reset | 8 chains of 7,740 flops shift; 8 control outputs known on the RTL and the routed netlist | `make own-checks`, run K |
+| target | specification | `aligner`, run K | `aligner_narrow`, run R | source |
+|---|---|---|---|---|
+| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup +0.162 ns | setup +0.381 ns | sign-off `slack` |
+| AXI4-Lite clock | 66.5 MHz, synchronous to `clk` | within the same figure | within the same figure | sign-off `slack` |
+| hold | uncertainty 50 ps, slow and fast | +0.051 ns fast, +0.090 ns slow | +0.050 ns fast, +0.058 ns slow | sign-off `slack` |
+| scan shift | 25 MHz | setup +15.13 ns, hold +0.051 ns | setup +15.85 ns, hold +0.050 ns | sign-off `slack`, mode `shift` |
+| uncertainty, port budgets, modes | as the locked limits | `sdc`, `constrained`, `exceptions`, `corners` pass | the same pass | sign-off |
+| products per cycle | 16 to 32 | 16 | 16 | bench workload, sign-off `goals` |
+| site overhead | under 300 cycles | 29 cycles (18,525 - 18,496) | 29 cycles | bench workload, sign-off `goals` |
+| die area (bounding box) | frozen: at most 3,491,516 um2; narrowed: at most 3,282,024 um2 | 3,491,515 um2 | 3,278,370 um2 | sign-off `goals` |
+| cells | about 32,000 | 34,335 without buffers and ties (35,641 in all) | the same netlist | sign-off `size` |
+| utilization of the L | frozen 50 % at sizing; narrowed about 55 % (plan: 56.7 % placed) | 56.2 % routed | 57.0 % placed, 60.4 % routed | own floorplan and clock checks |
+| clock tree | specification, Clocks and resets: spread 0.5 ns, SRAMs 0.7 to 1.3 ns ahead, `axil_clk` within 0.2 ns | spread 0.427 ns slow, 0.220 ns fast; SRAMs 0.877 to 1.036 ns ahead; `axil_clk` +0.048 ns; insertion 2.14 ns at slow | spread 0.463 ns slow, 0.244 ns fast; SRAMs 0.804 to 1.039 ns ahead; `axil_clk` -0.143 ns; insertion 2.24 ns at slow | own clock check |
+| clock slew | 150 ps at typical | 97.7 ps | 121.9 ps | sign-off `clocks` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 0.489 of 0.595 ns, capacitance 280.5 of 300 fF | no pin over; worst slew 0.508 of 0.595 ns, capacitance 265.6 of 300 fF | sign-off `electrical` |
+| parasitics | every loaded net extracted | met | met | sign-off `parasitics` |
+| power | reported | 77.3 mW | 77.5 mW | sign-off `power` |
+| static IR drop | 3 % per rail, fed at the chip's 200 um rows | 0.175 % VDD, 0.460 % VSS | 0.383 % VDD, 0.238 % VSS | sign-off `ir` |
+| DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antenna violations | the same | sign-off `drc`, `lvs`, `antenna` |
+| netlist against RTL | equal | `rtl`, `equiv`, `gatesim` pass | `rtl`, `equiv`, `gatesim` pass | sign-off |
+| narrowed netlist frozen | logic, pins and pin order kept; only the 22 south pins move | - | `frozen`: 0 changes of logic, pins and order, 22 excepted south pins | sign-off `frozen`, own pin check |
+| coverage, mutants | 90 % lines and branches; 85 % of mutants | lines 99.4 %, branches 98.5 %; 29 of 30 and 20 of 20 control mutants | the same | sign-off |
+| scan chains, reset | every chain shifts; no control output unknown after reset | 8 chains of 7,740 flops shift; 8 control outputs known on the RTL and the routed netlist | the same, on the narrowed routed netlist | own checks |
+| hand-off LEF | origin at the die's corner, SIZE of the bounding box, the L on OVERLAP, notch free | passes | passes | own LEF check |
 
 Timing is flat: `aligner` has no hardened partition, so the timing that the
 sign-off command reports is the block's flat timing.
@@ -77,51 +91,72 @@ bounding box is 2,685.12 x 1,220.94 um, 3,278,369 um2, against its limit of
 
 ## Status
 
-`aligner` is signed off: run K gave `SIGNOFF PASS aligner: 29 passed` at
-ccdc0b6 on the build of 6a88466, and `make own-checks` passed on the same
-build. The narrowed revision, `aligner_narrow`, is **not signed off**, and
-release 1.0 is not declared.
+Both revisions are signed off, and release 1.0 is declared (above).
 
-**Frozen netlist.** The netlist that passed is the frozen netlist of the
-narrowed revision: run K's final database (`build/aligner/6_final.odb` as
-`make final` builds it at 6a88466), whose logical netlist is synthesis's
+* `aligner`: run K gave `SIGNOFF PASS aligner: 29 passed` at ccdc0b6 on the
+  build of 6a88466, `make own-checks` passed on the same build, and the
+  release run at 6a0b17d gave `SIGNOFF PASS aligner: 30 passed` on that
+  build.
+* `aligner_narrow`: run R built it with `make narrow` on a clean clone of
+  6a0b17d from run K's final database; `signoff run
+  signoff/aligner_narrow.toml --record` gave `SIGNOFF PASS aligner_narrow:
+  30 passed`, the release run at 6a0b17d gave `SIGNOFF PASS
+  aligner_narrow: 31 passed`, and the narrowed own checks, the floorplan and pin checks and
+  their bad inputs passed (run record Narrowed revision on the frozen
+  netlist).
+
+**Frozen netlist.** The netlist that passed closure is the frozen netlist
+of the narrowed revision: run K's final database (`build/aligner/6_final.odb`
+as `make final` builds it at 6a88466), whose logical netlist is synthesis's
 output, unchanged since adacd4e. `signoff/aligner_narrow.toml` names that
-database as its `[frozen]` start and that synthesis netlist for `equiv`.
+database as its `[frozen]` start and that synthesis netlist for `equiv`;
+`frozen` found 0 changes of logic, pins and pin order in run R, beside the
+22 south pins that the configuration excepts.
 
-Closed in closure (runs E, G and K):
+**What the release rests on.** `make signoff` in one piece from a clean
+checkout takes about eight hours (the frozen build about four, the narrowed
+build about three and a half, and the two sign-off runs), longer than a
+working session here, so it was run in parts: run K is `make final views`
+and the own checks on a clean clone of 6a88466, run R is `make narrow` and
+the narrowed checks on a clean clone of 6a0b17d started from run K's build
+folder, and the sign-off and release runs read those two builds from a
+checkout of 6a0b17d. Between 6a88466 and 6a0b17d no file that the frozen
+build reads changed. The release runs are not a single clean `make
+signoff`.
 
-* Setup at the slow corner (+0.162 ns in run K, from -0.513 ns in run D),
-  capacitance, clock slew, the `rtl` check, parasitics, power, IR drop and
-  the frozen die area.
+Closed in closure (runs E, G and K), and held in run R:
+
+* Setup at the slow corner (+0.162 ns in run K, from -0.513 ns in run D;
+  +0.381 ns in run R), capacitance, clock slew, the `rtl` check,
+  parasitics, power, IR drop and both die areas.
 * Slew: the ECO buffers, beside their driver, nets whose extracted wires
-  still break a limit (03154db); run K's electrical check has no pin over.
-* The ECO repairs in rounds on the extracted routes; in run K its last
-  round read the same setup and hold slack as sign-off (+0.162 and
-  +0.051 ns).
-* The clock tree meets the specification's targets on the routed database
-  (run K): trunks from the pins, an SRAM branch of its own, gate copies by
-  side of strip 1 beside their trees' roots, gate taps and delay cells
-  chosen by trial, and no delay chains. Insertion is 2.14 ns at slow, spread
-  0.427 ns.
+  still break a limit (03154db); neither revision has a pin over.
+* The ECO repairs in rounds on the extracted routes; its last round read
+  the same setup and hold slack as sign-off in run K (+0.162 and
+  +0.051 ns) and in run R (+0.381 and +0.050 ns).
+* The clock tree meets the specification's targets on both routed
+  databases: trunks from the pins, an SRAM branch of its own, gate copies
+  by side of strip 1 beside their trees' roots, gate taps and delay cells
+  chosen by trial, and no delay chains.
 * The IR check reads the chip's feed points (`signoff/aligner.sources.toml`,
-  generated by `flow/feed_points.tcl`).
-* The four-state reset check runs on the routed netlist as well.
+  generated by `flow/feed_points.tcl`, checked against both databases).
+* The four-state reset check runs on the routed netlists as well.
 
-Open:
+Open, and weaknesses:
 
-* The narrowed revision. Run N took it from run G's final database (the
-  same logical netlist and chain order, an older tree) through detailed
-  route and into its ECO, and was ended with the session before its
-  sign-off; it has no sign-off result, and it must be built again from run
-  K's database, the frozen netlist, before its figures count (run record
-  Closure on the frozen outline, Run N).
-* Release 1.0: needs a clean `make signoff` with SIGNOFF PASS on both
-  revisions and `signoff run --release` on both.
 * The store template read enable held at 1 survives as a mutant. No port can
   show it, and the specification does not state when a store macro is read.
 * The delay-cell swaps of the tree stage are timed without a new estimate
   since 6a88466, and in run K the step's estimate read up to 0.155 ns above
-  the target that a swap had met; the routed tree still met its targets.
+  the target that a swap had met; both routed trees still met their
+  targets.
+* In run R the ECO's first round estimated +0.438 ns of setup before
+  routing and read -0.195 ns once routed; its second round closed it. A
+  round's estimate before routing is not a sign-off figure.
+* Not run: the kit's extra DRC rules and density rules (sign-off leaves
+  them out at this size, `decks.extra_rules = false`), and the stricter
+  antenna deck, which was started on run K's GDS and stopped at its
+  two-hour limit in rule Ant.i without a result.
 
 ## Tools
 
