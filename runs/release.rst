@@ -1,6 +1,9 @@
 Release 1.0
 ===========
 
+Release 1.0 is commit b2f5fb6. The landing check (``.ci/run`` with HOME
+unset, on a clean clone of b2f5fb6) passed before it landed.
+
 Release 1.0 rests on two builds and four sign-off runs:
 
 * run K of closure: ``make final views`` and ``make own-checks`` on a clean

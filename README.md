@@ -12,7 +12,7 @@ outline, delivered in two revisions: `aligner`, the frozen outline, and
 whose south edge lies 79.38 um further north for the next stepping's
 frame-store controller.
 
-**Release 1.0** is declared at the commit that first carries this
+**Release 1.0** is commit b2f5fb6, the commit that first carries this
 paragraph, and it is **signed off on both revisions**: `signoff run
 --release` gave `SIGNOFF PASS aligner` and `SIGNOFF PASS aligner_narrow`,
 reading the files of 6a0b17d with run R's rows of `runs/signoff.csv`,
