@@ -63,7 +63,7 @@ $(STAMPS)/report.md5: $(OUT)/4_place.odb flow/common.tcl flow/report_placed.tcl 
 	$(stamp)
 
 $(STAMPS)/cts.md5: STAMP_SETTINGS = FUNC_SDC=$(FUNC_SDC)
-$(STAMPS)/cts.md5: $(OUT)/4_place.odb flow/common.tcl flow/timing.tcl flow/cts.tcl flow/clock_balance.tcl $(FUNC_SDC) FORCE
+$(STAMPS)/cts.md5: $(OUT)/4_place.odb flow/common.tcl flow/timing.tcl flow/cts.tcl flow/clock_balance.tcl flow/clock_rebuild.tcl $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(STAMPS)/route.md5: STAMP_SETTINGS = FUNC_SDC=$(FUNC_SDC)

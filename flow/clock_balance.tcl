@@ -232,6 +232,13 @@ if {$top_loads > 8} {
 detailed_placement
 estimate_parasitics -placement
 
+# LEVELS
+source flow/clock_rebuild.tcl
+write_checkpoint 5_1_levels
+if {[info exists ::env(TREE_ONLY)] && $::env(TREE_ONLY) eq "levels"} {
+    exit
+}
+
 proc driver_cell {pin} {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] == 0} {
@@ -288,13 +295,24 @@ proc group_mean {pins} {
 # list that does not overshoot, and one that would leave the group further
 # from its target than without it is taken out again. Each inserted cell
 # is timed on a new estimate, since nets that were joined by odb read
-# without wires until then: run I's trials overshot by up to 0.25 ns. The
-# resizer keeps the estimate of a swapped cell's nets itself (a trial on
-# the tree stage of run J read the same arrival before and after a new
-# estimate), so the swaps are timed without one, and the step's result is
-# read on a new estimate again.
+# without wires until then: run I's trials overshot by up to 0.25 ns.
+# A swapped cell leaves the estimate of its input net stale until the next
+# estimate, and the tree net then reads without its wire, so the whole
+# group read early and the swaps chose too slow a cell: in run K the step's
+# estimate read up to 0.155 ns above the target that a swap had met, and on
+# the first trial of release 1.1's tree a gate's registers ended 0.24 ns
+# late. The group's mean is therefore read once, on a new estimate, with
+# the first cell in place, and each other cell's mean is predicted from it
+# by the difference of the cells' own delays from input to output, which
+# the stale wire upstream shifts alike.
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
 set delay_index 0
+
+proc cell_delay {cell} {
+    set input [get_pins [get_full_name $cell]/A]
+    set output [get_pins [get_full_name $cell]/X]
+    return [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+}
 
 proc delay_pins {label pins group target} {
     global delay_cells delay_index
@@ -313,9 +331,12 @@ proc delay_pins {label pins group target} {
         incr delay_index
         estimate_parasitics -placement
         set cell [driver_cell $first]
+        set first_mean [group_mean $group]
+        set first_delay [cell_delay $cell]
         foreach master $delay_cells {
             replace_cell $cell $master
-            if {$target - [group_mean $group] > -0.05} {
+            set predicted [expr {$first_mean - $first_delay + [cell_delay $cell]}]
+            if {$target - $predicted > -0.05} {
                 break
             }
         }
@@ -330,7 +351,7 @@ proc delay_pins {label pins group target} {
             estimate_parasitics -placement
             break
         }
-        puts [format "%s: %s in front of %d pins, mean %.3f ns, target %.3f ns" $label $master [llength $pins] $after $target]
+        puts [format "%s: %s in front of %d pins, mean %.3f ns (predicted %.3f), target %.3f ns" $label $master [llength $pins] $after $predicted $target]
     }
 }
 

@@ -126,6 +126,7 @@ clock_tree_synthesis \
     -obstruction_aware \
     -delay_buffer_derate 0 \
     -apply_ndr none \
+    -dont_use_dummy_load \
     -repair_clock_nets
 
 # CLOCK FANOUT
@@ -179,6 +180,12 @@ detailed_placement
 write_checkpoint 5_1_tree
 
 source flow/clock_balance.tcl
+write_checkpoint 5_2_balanced
+
+# A trial of the tree stops here, before timing repair.
+if {[info exists ::env(TREE_ONLY)] && $::env(TREE_ONLY)} {
+    exit
+}
 
 # TIMING REPAIR
 repair_design -cap_margin 10 -slew_margin 10

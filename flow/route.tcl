@@ -74,6 +74,11 @@ global_connect
 check_supply 0
 write_checkpoint 6_1_grt
 
+# A trial stops here, at global route, before detailed routing.
+if {[info exists ::env(GRT_ONLY)] && $::env(GRT_ONLY)} {
+    exit
+}
+
 # DETAILED ROUTE
 set drc_file $out/reports/6_route_drc.rpt
 detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1

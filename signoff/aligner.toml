@@ -9,6 +9,17 @@ synth = "build/aligner/1_synth.v"
 odb = "build/aligner/6_final.odb"
 gds = "build/aligner/6_final.gds"
 
+# CLOCK POWER (release 1.1)
+# The plan's section "Clock power (release 1.1)" budgets the clock network
+# at 13 mW and the block at 62 mW, typical corner, workload activity.
+[[goal]]
+figure = "clock_power_mw"
+max = 13
+
+[[goal]]
+figure = "power_mw"
+max = 62
+
 # The flow platform's copy of the 256x48 view gives the read data a load
 # limit of 6.4e-14 pF, so both macros take every view from the kit.
 [[macro]]

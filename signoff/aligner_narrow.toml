@@ -13,6 +13,17 @@ gds = "build/aligner_narrow/6_final.gds"
 figure = "die_area_um2"
 max = 3282024
 
+# CLOCK POWER (release 1.1)
+# The plan's section "Clock power (release 1.1)" budgets the clock network
+# at 13 mW and the block at 62 mW, typical corner, workload activity.
+[[goal]]
+figure = "clock_power_mw"
+max = 13
+
+[[goal]]
+figure = "power_mw"
+max = 62
+
 # The start is the frozen netlist: the frozen revision's final database,
 # signed off in run K of closure, built by 6a88466 and signed off at
 # ccdc0b6. Clock trees, repair buffers, diodes and routes are made anew,
