@@ -71,7 +71,7 @@ $(STAMPS)/route.md5: $(OUT)/5_cts.odb flow/common.tcl flow/timing.tcl flow/route
 	$(stamp)
 
 $(STAMPS)/eco.md5: STAMP_SETTINGS = FUNC_SDC=$(FUNC_SDC)
-$(STAMPS)/eco.md5: $(OUT)/6_route.odb flow/common.tcl flow/timing.tcl flow/eco.tcl $(FUNC_SDC) FORCE
+$(STAMPS)/eco.md5: $(OUT)/6_route.odb flow/common.tcl flow/timing.tcl flow/eco.tcl flow/clock_eco.tcl $(FUNC_SDC) FORCE
 	$(stamp)
 
 $(STAMPS)/final.md5: $(OUT)/6_eco.odb flow/common.tcl flow/final.tcl flow/stream_gds.py FORCE

@@ -481,6 +481,14 @@ at most to reach their advance. The ``axil_clk`` tree has about a thirtieth of t
 of the ``clk`` tree, so delay cells at its port bring its mean arrival to
 that of ``clk``.
 
+Both balances are made on the placement estimate, and the routed wires move
+them, the more so with small tree buffers. The ECO stage therefore sizes the
+delay cells again on the routed database's extraction at the slow corner,
+in its first round. The ``axil_clk`` port cells are swapped among the delay
+cells, or one is added or removed, until the two means are within 0.05 ns.
+An SRAM clock pin more than 0.1 ns from its 1.0 ns advance has its own delay
+cell swapped, added beside the pin or removed.
+
 The own clock check holds the routed tree to these targets.
 
 .. list-table::

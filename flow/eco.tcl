@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/timing.tcl
+source flow/clock_eco.tcl
 
 read_libraries
 read_db $out/6_route.odb
@@ -121,6 +122,14 @@ proc eco_round {round} {
     set pins_before [net_pins]
 
     global_route -start_incremental
+
+    # The clock delay cells are sized once, on the routed database's own
+    # extraction, so that this round legalizes and routes them with its
+    # repairs.
+    if {$round == 1} {
+        balance_routed_clocks $report $out/6_route
+    }
+
     repair_design -cap_margin 10 -slew_margin 10
     set detoured [buffer_detoured_nets $round]
     tee -file $report -append [list puts "round $round: $detoured buffers on nets whose extracted wires still break a limit"]

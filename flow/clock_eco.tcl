@@ -1,0 +1,543 @@
+# ROUTED CLOCK BALANCE
+# On the narrowed revision's tree, axil_clk ended 0.061 ns from clk on the
+# placement estimate and 0.143 ns ahead of it once routed. The smaller
+# tree buffers move four to seven times as far for the same wire error, so
+# the delay cells of the tree stage are sized again on the extracted
+# wires.
+set routed_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+set axil_tolerance 0.05
+set sram_advance 1.0
+set sram_tolerance 0.1
+
+# ARRIVALS BY CORNER
+# The balance is made at the slow corner, where the plan sets the SRAM
+# advance. get_property gives the latest arrival over the loaded corners,
+# which is the slow one. The fast arrivals are read from report_arrival
+# and only reported. axil_clk is generated at its own port with no path
+# from the clk port, so it takes no source latency from clk and the two
+# corners of the session do not mix in it. On run K's routed database the
+# fast means matched a session with the fast corner alone to 1 ps.
+# Arrivals carry the SDC's late derate of 5 %, as at the tree stage, so
+# they read about 5 % above the clock check's.
+proc routed_arrival {pin clock corner} {
+    if {$corner eq "slow"} {
+        set arrival [get_property $pin arrival_max_rise]
+    } else {
+        tee -quiet -variable text [list report_arrival -scene $corner -digits 4 $pin]
+        set arrival ""
+        regexp -line "^\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> arrival
+    }
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        fail "no $corner arrival of $clock at [get_full_name $pin]"
+    }
+    return $arrival
+}
+
+proc routed_mean {pins clock corner} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [routed_arrival $pin $clock $corner]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# CLOCK SINKS
+# As in the clock check, a register counts for each clock that its own
+# clock pin carries, and the SRAM clock pins are kept apart.
+proc routed_clock_sinks {} {
+    set sinks [dict create clk {} axil_clk {} macros {}]
+    foreach clock {clk axil_clk} {
+        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+            if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+                continue
+            }
+            if {[lsearch -exact [lmap found [get_property $pin clocks] {get_name $found}] $clock] >= 0} {
+                dict lappend sinks $clock $pin
+            }
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach name {A_CLK B_CLK} {
+            if {[$inst findITerm $name] eq "NULL"} {
+                continue
+            }
+            set pin [sta::find_pin [$inst getName]/$name]
+            if {$pin eq "NULL" || $pin eq ""} {
+                fail "SRAM clock pin [$inst getName]/$name not found by the timer"
+            }
+            dict lappend sinks macros $pin
+        }
+    }
+    dict for {group pins} $sinks {
+        if {[llength $pins] == 0} {
+            fail "no $group clock pin found for the routed clock balance"
+        }
+    }
+    return $sinks
+}
+
+# CELL CHANGES
+# Nets that insert_buffer changes lose their extracted values, and the
+# resizer estimates them from placement. A swapped master or a change made
+# in the database marks its nets for such an estimate too, but outside the
+# resizer's own commands nothing takes the mark off, and the next
+# insert_buffer or repair_design stops on it (EST-0104). After such changes
+# the whole design is therefore estimated, which clears the marks, the
+# extraction is read again, and the nets that the balance has changed get
+# their estimate back. estimate_parasitics -placement alone would leave
+# every net estimated. A re-read takes about 35 s, so cells are added
+# before the swaps where possible.
+set routed_changed_nets [dict create]
+set routed_marked 0
+
+proc reread_extracted {} {
+    global routed_changed_nets routed_marked routed_spef_prefix
+    estimate_parasitics -placement
+
+    # The extraction names the cells and pins from before the balance.
+    # Those nets are estimated below, so the warnings are left out.
+    foreach id {1648 1650 1651} {
+        suppress_message STA $id
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $routed_spef_prefix.$corner.spef
+    }
+    foreach id {1648 1650 1651} {
+        unsuppress_message STA $id
+    }
+    foreach name [dict keys $routed_changed_nets] {
+        set net [sta::find_net $name]
+        if {$net ne "NULL" && $net ne ""} {
+            est::estimate_parasitic_net $net
+        }
+    }
+    set routed_marked 0
+}
+
+proc note_changed_nets {pins} {
+    global routed_changed_nets
+    foreach net [get_nets -of_objects $pins] {
+        dict set routed_changed_nets [get_full_name $net] 1
+    }
+}
+
+# A new master moves the cell's pins, so the estimate of a net that the
+# balance has changed is made again. An extracted net keeps its values
+# until the round routes it.
+proc swap_master {name master} {
+    global routed_marked routed_changed_nets
+    set inst [sta::find_instance $name]
+    if {$inst eq "NULL" || $inst eq ""} {
+        fail "delay cell $name not found"
+    }
+    if {![replace_cell $inst $master]} {
+        fail "$name cannot take $master"
+    }
+    set routed_marked 1
+    foreach net [get_nets -of_objects [get_pins -of_objects $inst]] {
+        if {[dict exists $routed_changed_nets [get_full_name $net]]} {
+            est::estimate_parasitic_net $net
+        }
+    }
+}
+
+proc master_of {name} {
+    return [[[[ord::get_db_block] findInst $name] getMaster] getName]
+}
+
+proc insert_delay {master location buffer_name net_name args} {
+    if {$::routed_marked} {
+        reread_extracted
+    }
+    set inst [insert_buffer -buffer_cell $master -location $location -buffer_name $buffer_name -net_name $net_name {*}$args]
+    if {$inst eq "NULL" || $inst eq ""} {
+        fail "no $master inserted as $buffer_name"
+    }
+    note_changed_nets [get_pins -of_objects $inst]
+    return [get_full_name $inst]
+}
+
+# remove_buffers merges the global routes of the two nets, and on the
+# routed database it stops with GRT-0703 (no segment at the pin), so the
+# cell is taken out in the database: its loads join its input net, and
+# the cell and its output net go. The joined net is estimated at once, and
+# it leaves a mark like a swap.
+proc remove_delay {name} {
+    global routed_changed_nets routed_marked
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        fail "delay cell $name not found for removal"
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
+        fail "delay cell $name has no input net or drives a port"
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        fail "delay cell $name was not removed"
+    }
+    set net [sta::find_net [$input getName]]
+    if {$net eq "NULL" || $net eq ""} {
+        fail "net [$input getName] not found by the timer after removing $name"
+    }
+    est::estimate_parasitic_net $net
+    dict set routed_changed_nets [get_full_name $net] 1
+    set routed_marked 1
+}
+
+proc cell_location {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
+# AXIL_CLK DELAY CHAIN
+# The tree stage strings its delay cells from the port to the root buffer,
+# newest at the port.
+proc axil_delay_chain {} {
+    set chain {}
+    set net [[[ord::get_db_block] findBTerm axil_clk] getNet]
+    while {$net ne "NULL"} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![string match axil_clk_delay* [$inst getName]]} {
+            break
+        }
+        lappend chain [$inst getName]
+        set net [[$inst findITerm X] getNet]
+    }
+    return $chain
+}
+
+proc axil_offset {sinks corner} {
+    return [expr {[routed_mean [dict get $sinks clk] clk $corner] - [routed_mean [dict get $sinks axil_clk] axil_clk $corner]}]
+}
+
+# A swap, an added cell or a removed one is kept only when it brings the
+# offset closer to zero, so the port never ends further off than it
+# started.
+proc balance_axil_port {sinks} {
+    global routed_delay_cells axil_tolerance
+    set port_box [[[ord::get_db_block] findBTerm axil_clk] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set port_location [list [expr {[$port_box xCenter] / double($dbu)}] [expr {[$port_box yCenter] / double($dbu) + 10.0}]]
+    set fastest [lindex $routed_delay_cells end]
+    set offset [axil_offset $sinks slow]
+    set lines {}
+
+    # The tree stage adds no cell where the clocks already meet on the
+    # placement estimate, so a missing chain is a valid start. The port
+    # then gets a cell if axil_clk comes early.
+    if {[llength [axil_delay_chain]] == 0} {
+        lappend lines [format "axil_clk: no delay cell at the port, clk minus axil_clk %.3f ns" $offset]
+    }
+
+    for {set step 0} {$step < 8 && abs($offset) > $axil_tolerance} {incr step} {
+        set best_offset $offset
+        set best {}
+        foreach name [axil_delay_chain] {
+            set original [master_of $name]
+            foreach master $routed_delay_cells {
+                if {$master eq $original} {
+                    continue
+                }
+                swap_master $name $master
+                set trial [axil_offset $sinks slow]
+                if {abs($trial) < abs($best_offset)} {
+                    set best_offset $trial
+                    set best [list $name $original $master]
+                }
+            }
+            swap_master $name $original
+        }
+        if {[llength $best] > 0} {
+            lassign $best name original master
+            swap_master $name $master
+            set after [axil_offset $sinks slow]
+            lappend lines [format "axil_clk: %s from %s to %s, clk minus axil_clk %.3f to %.3f ns, target 0 +- %.2f" \
+                $name $original $master $offset $after $axil_tolerance]
+            set offset $after
+            continue
+        }
+
+        # No swap helps. An early axil_clk gets one more cell at the port,
+        # first the fastest, and a late one loses the fastest cell of its
+        # chain.
+        if {$offset > 0} {
+            set name [insert_delay $fastest $port_location axil_clk_delay_eco axil_clk_delayed_eco -net [get_nets axil_clk]]
+            set after [axil_offset $sinks slow]
+            if {abs($after) >= abs($offset)} {
+                remove_delay $name
+                lappend lines [format "axil_clk: even a %s at the port overshoots (%.3f ns), clk minus axil_clk stays %.3f ns" \
+                    $fastest $after [axil_offset $sinks slow]]
+                break
+            }
+            lappend lines [format "axil_clk: %s added as %s, clk minus axil_clk %.3f to %.3f ns, target 0 +- %.2f" \
+                $fastest $name $offset $after $axil_tolerance]
+            set offset $after
+            continue
+        }
+        set chain [axil_delay_chain]
+        if {[llength $chain] == 0} {
+            lappend lines [format "axil_clk: late by %.3f ns with no delay cell to take out" [expr {-$offset}]]
+            break
+        }
+        set name [lindex $chain 0]
+        foreach candidate $chain {
+            if {[lsearch -exact $routed_delay_cells [master_of $candidate]] > [lsearch -exact $routed_delay_cells [master_of $name]]} {
+                set name $candidate
+            }
+        }
+        set master [master_of $name]
+        remove_delay $name
+        set after [axil_offset $sinks slow]
+        if {abs($after) >= abs($offset)} {
+            set name [insert_delay $master $port_location axil_clk_delay_eco axil_clk_delayed_eco -net [get_nets axil_clk]]
+            lappend lines [format "axil_clk: taking out a %s overshoots (%.3f ns), put back as %s, clk minus axil_clk %.3f ns" \
+                $master $after $name [axil_offset $sinks slow]]
+            break
+        }
+        lappend lines [format "axil_clk: %s (%s) removed, clk minus axil_clk %.3f to %.3f ns, target 0 +- %.2f" \
+            $name $master $offset $after $axil_tolerance]
+        set offset $after
+    }
+    foreach line $lines {
+        puts $line
+    }
+    return $lines
+}
+
+# SRAM DELAY CELLS
+# A pin's own delay cell is a clock_delay cell that drives that pin alone.
+proc own_delay_cell {pin} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        return ""
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {![string match clock_delay* [$inst getName]] || [llength $loads] != 1} {
+        return ""
+    }
+    return [$inst getName]
+}
+
+# A pin whose cell is added or taken out is judged on the placement
+# estimate before and after the change, since the nets that change lose
+# their extraction. On run K the estimate of the 440 um wire from a delay
+# cell to u_store0.u_img2's clock pin read 0.2 ns later than its
+# extraction, so a reading of each kind would not compare.
+proc estimate_pin_nets {pin} {
+    global routed_changed_nets
+    set nets [get_nets -of_objects $pin]
+    set cell [own_delay_cell $pin]
+    if {$cell ne ""} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects [sta::find_instance $cell] -filter "direction == input"]]
+    }
+    foreach net $nets {
+        est::estimate_parasitic_net $net
+        dict set routed_changed_nets [get_full_name $net] 1
+    }
+
+    # A new estimate alone leaves the delays of the net as they were.
+    sta::delays_invalid
+}
+
+# An early pin without a cell of its own gets the fastest beside it, and
+# keeps it if that brings the pin nearer its target. Every pin off its
+# target then tries each master on its own cell and keeps the nearest. A
+# pin still late with the fastest loses its cell, which is put back if
+# that leaves the pin further off.
+proc balance_sram_pins {pins target} {
+    global routed_delay_cells sram_tolerance
+    set fastest [lindex $routed_delay_cells end]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set states {}
+    foreach pin $pins {
+        set arrival [routed_arrival $pin clk slow]
+        set cell [own_delay_cell $pin]
+        set master [expr {$cell eq "" ? "" : [master_of $cell]}]
+        lappend states [dict create pin $pin before $arrival arrival $arrival cell $cell start "$cell $master" note {}]
+    }
+
+    # ADDED CELLS
+    # A new cell goes beside its pin. The tree stage puts its cells at the
+    # macro's origin, up to 360 um from the pin, where a small cell spends
+    # much of its delay on the wire.
+    set updated {}
+    foreach state $states {
+        dict with state {
+            if {$cell eq "" && $target - $before > $sram_tolerance} {
+                estimate_pin_nets $pin
+                set estimate [routed_arrival $pin clk slow]
+                set box [[sta::sta_to_db_pin $pin] getBBox]
+                set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+                set cell [insert_delay $fastest $location clock_delay_eco clock_delay_eco_net -load_pins $pin]
+                set arrival [routed_arrival $pin clk slow]
+                if {abs($arrival - $target) < abs($estimate - $target)} {
+                    lappend note [format "%s added as %s (estimated %.3f ns without)" $fastest $cell $estimate]
+                } else {
+                    remove_delay $cell
+                    set arrival [routed_arrival $pin clk slow]
+                    lappend note [format "even a %s overshoots, no cell added (estimated %.3f ns without)" $fastest $arrival]
+                    set cell ""
+                }
+            }
+        }
+        lappend updated $state
+    }
+    set states $updated
+
+    # MASTERS
+    set updated {}
+    foreach state $states {
+        dict with state {
+            if {$cell ne "" && abs($arrival - $target) > $sram_tolerance} {
+                set original [master_of $cell]
+                set best $original
+                set trials [list [format "%s %.3f" $original $arrival]]
+                foreach master $routed_delay_cells {
+                    if {$master eq $original} {
+                        continue
+                    }
+                    swap_master $cell $master
+                    set trial [routed_arrival $pin clk slow]
+                    lappend trials [format "%s %.3f" $master $trial]
+                    if {abs($trial - $target) < abs($arrival - $target)} {
+                        set arrival $trial
+                        set best $master
+                    }
+                }
+                swap_master $cell $best
+                if {$best eq $original} {
+                    lappend note "no master nearer the target for $cell (tried [join $trials {, }])"
+                } else {
+                    lappend note "$cell from $original to $best (tried [join $trials {, }])"
+                }
+            }
+        }
+        lappend updated $state
+    }
+    set states $updated
+
+    # REMOVED CELLS
+    set updated {}
+    foreach state $states {
+        dict with state {
+            if {$cell ne "" && $arrival - $target > $sram_tolerance && [master_of $cell] eq $fastest} {
+                set location [cell_location $cell]
+                estimate_pin_nets $pin
+                set estimate [routed_arrival $pin clk slow]
+                remove_delay $cell
+                set trial [routed_arrival $pin clk slow]
+                if {abs($trial - $target) < abs($estimate - $target)} {
+                    lappend note [format "%s removed (estimated %.3f ns with it)" $cell $estimate]
+                    set cell ""
+                    set arrival $trial
+                } else {
+                    set cell [insert_delay $fastest $location clock_delay_eco clock_delay_eco_net -load_pins $pin]
+                    set arrival [routed_arrival $pin clk slow]
+                    lappend note [format "taking out its cell overshoots (estimated %.3f ns with it, %.3f ns without), %s put back as %s" \
+                        $estimate $trial $fastest $cell]
+                }
+            }
+        }
+        lappend updated $state
+    }
+    set states $updated
+
+    # The lines give each pin's arrival as the round takes it on.
+    if {$::routed_marked} {
+        reread_extracted
+    }
+    set changed 0
+    set lines {}
+    foreach state $states {
+        dict with state {
+            set name [get_full_name $pin]
+            set arrival [routed_arrival $pin clk slow]
+            if {"$cell [expr {$cell eq "" ? "" : [master_of $cell]}]" ne $start} {
+                set changed 1
+            }
+            if {[llength $note] == 0} {
+                if {$cell ne ""} {
+                    set note [list "kept with $cell ([master_of $cell])"]
+                } elseif {$arrival - $target > $sram_tolerance} {
+                    set note [list "late with no cell of its own to take out"]
+                } else {
+                    set note [list "kept, no cell of its own"]
+                }
+            }
+            lappend lines [format "%s: %.3f to %.3f ns, target %.3f ns, %s" $name $before $arrival $target [join $note {, }]]
+        }
+    }
+    return [list $changed $lines]
+}
+
+# FIGURES BY CORNER
+proc routed_clock_figures {sinks} {
+    set lines {}
+    foreach corner {slow fast} {
+        set clk_mean [routed_mean [dict get $sinks clk] clk $corner]
+        set axil_mean [routed_mean [dict get $sinks axil_clk] axil_clk $corner]
+        set advances [lmap pin [dict get $sinks macros] {expr {$clk_mean - [routed_arrival $pin clk $corner]}}]
+        set advances [lsort -real $advances]
+        lappend lines [format "  %-4s clk mean %.3f ns, axil_clk mean %.3f ns, clk minus axil_clk %.3f ns, SRAM pins %.3f to %.3f ns ahead" \
+            $corner $clk_mean $axil_mean [expr {$clk_mean - $axil_mean}] [lindex $advances 0] [lindex $advances end]]
+    }
+    return $lines
+}
+
+proc balance_routed_clocks {report spef_prefix} {
+    global sram_advance routed_spef_prefix
+    set start [clock milliseconds]
+    set routed_spef_prefix $spef_prefix
+    set sinks [routed_clock_sinks]
+    set before [routed_clock_figures $sinks]
+    set axil_before [axil_offset $sinks slow]
+
+    set lines [balance_axil_port $sinks]
+
+    # SRAM pins in pairs share a branch buffer, so a cell that one of them
+    # gains or loses moves the other. The pins are balanced again while a
+    # pass changes a cell.
+    set target [expr {[routed_mean [dict get $sinks clk] clk slow] - $sram_advance}]
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        lassign [balance_sram_pins [dict get $sinks macros] $target] changed pass_lines
+        foreach line $pass_lines {
+            puts "SRAM pass $pass, $line"
+            lappend lines "SRAM pass $pass, $line"
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    set axil_after [axil_offset $sinks slow]
+    if {abs($axil_after) > abs($axil_before) + 0.001} {
+        fail [format "the axil_clk port ends %.3f ns off, further than the %.3f ns it started at" $axil_after $axil_before]
+    }
+
+    set after [routed_clock_figures $sinks]
+    set summary [list "routed clock balance at the slow corner, [format %.0f [expr {([clock milliseconds] - $start) / 1000.0}]] s" \
+        "before" {*}$before "after" {*}$after {*}$lines]
+    tee -file $report -append [list puts [join $summary "\n"]]
+}
