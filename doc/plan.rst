@@ -417,17 +417,17 @@ to the setup and the hold uncertainty of every path between the two clocks,
 so the block closes with that skew at any sign. The integration notes repeat
 this requirement.
 
-Both trees are built from their ports with leaf clusters of eight sinks,
-which Liberty's fanout limit of eight sets, and trunks buffered every 200 um.
-The root buffer of each tree sits beside its pin, so the port drives one
-short net. Both pins are on the south edge and both trees start 700 to
-1,900 um further north, so from the root buffer a trunk runs to a buffer
-at the centre of the tree's first buffers, with a repeater every 300 um.
-Unbuffered, the ``axil_clk`` root net was estimated at 0.7 ns from placement
-and routed at 0.19 ns, which left the tree balanced on the placed database
-0.6 ns early once routed; a repeated trunk is estimated close to its route.
-Leaf clusters keep out of the macro strips, so no leaf net crosses
-a strip. The ``clk`` tree has three kinds of branch.
+Both trees are built from their ports. The root buffer of each tree sits
+beside its pin, so the port drives one short net. Both pins are on the south
+edge and both trees start 700 to 1,900 um further north, so from the root
+buffer a trunk runs to a buffer at the centre of the tree's first buffers,
+with a repeater every 300 um. Unbuffered, the ``axil_clk`` root net was
+estimated at 0.7 ns from placement and routed at 0.19 ns, which left the
+tree balanced on the placed database 0.6 ns early once routed; a repeated
+trunk is estimated close to its route. Leaf clusters of at most eight
+sinks, which Liberty's fanout limit of eight sets, keep out of the macro
+strips, so no leaf net crosses a strip. The ``clk`` tree has three kinds of
+branch.
 
 .. list-table::
    :header-rows: 1
@@ -440,31 +440,71 @@ a strip. The ``clk`` tree has three kinds of branch.
      - 2,078
      - leaves of the register tree over the whole die
    * - clock gates
-     - 22 gates
-     - on the macro tree, each with its own tree below it
+     - 22 gates, 47 with their copies
+     - in the register tree at the height of their own trees
    * - SRAM clock pins
      - 12
      - a branch of their own from the top of the tree
 
-A gated register is clocked through its gate and the gate's own tree, so it
-comes after an ungated one unless the gate's tree is as short as a leaf
-cluster's. The lane gate drives 1,557 registers over 1.2 mm of the array
-band and came 0.7 ns late. Every gate is therefore cloned before the tree is
-built, so that no copy drives more than 400 registers or spans more than
-600 um, each copy with the registers of its own stretch and of one side of
-strip 1, since a gated tree across the strip detours round its macros. Once
-the trees are built, each gate moves beside the root of its own tree, since
-sg13g2_slgcp_1 is the only gate cell and drives a long output net slowly.
-The ungated registers then set the target. A gate that is still late may take its
-clock from a buffer higher up the tree, below the trunk and with room under
-the fanout limit. Each such buffer is tried on the placement estimate, since
-the wire to a higher buffer can cost more than the levels that it saves, and
-the gate keeps the tap that leaves its registers nearest the target, or
-else the latest tap that leaves them early. Every early gate then gets one
-delay cell at its clock pin, chosen from the kit's delay cells so that its
-registers end near the target. No chain of buffers serves as delay, so the
-insertion delay is that of the trunk and the register tree, about 2.1 to
-2.3 ns at the slow corner on the placed database.
+Levels (release 1.1). The tree builder's register tree is binary, with
+repeaters between its branching points and dummy loads for balance, so in
+release 1.0 the ungated registers lay twelve sized levels below the trunk,
+and 1,697 sg13g2_buf_16 cells, about 4.6 sinks each, with 445 dummy loads
+drew 28.8 mW of the block's 77.3 mW. The flow therefore keeps only the
+builder's leaf clusters. Its inner buffers go, it makes no dummy load, and
+the levels between the leaves and the trunk are built again: the loads of
+a level are split along the longer side of their extent into groups of
+eight, seven above the leaves' parents so that an antenna diode on those
+long nets stays under the fanout limit, and each group gets a buffer at
+its centre, outside the macros. A load joins the level of its own height: a
+leaf buffer at 1, and a clock gate at one more than the top of its own
+tree, so every register of a clock lies the same number of cells below the
+trunk, gated or not, and balance comes from the topology. A register that
+hung on an inner buffer joins the nearest leaf within 60 um that has room.
+Each gate's own tree is rebuilt the same way up to one top buffer, beside
+which the gate then stands, since sg13g2_slgcp_1 is the only gate cell and
+drives a long net slowly. The SRAM branch hangs on the trunk's centre
+buffer through one hub buffer, which leaves seven of that buffer's eight
+loads to the register tree.
+
+Each buffer of the levels and each leaf is then sized to its load, leaves
+first, each level on a new estimate: sg13g2_buf_2 up to 70 fF, which it
+drives with about 150 ps of slew at the typical corner, the sign-off limit
+at register clock pins, then sg13g2_buf_4 up to 150 fF and sg13g2_buf_8 up
+to 300 fF, each driving twice the load of the one before in the same time,
+and sg13g2_buf_16 above that. The roots, trunks and the SRAM branch keep
+sg13g2_buf_16 and sg13g2_buf_8.
+
+A gated register is clocked through its gate and the gate's own tree. The
+lane gate drives 1,557 registers over 1.2 mm of the array band, so every
+gate is cloned before the tree is built, so that no copy drives more than
+400 registers or spans more than 600 um, each copy with the registers of
+its own stretch and of one side of strip 1, since a gated tree across the
+strip detours round its macros. The ungated registers then set the target.
+A gate that is still late may take its clock from a buffer higher up the
+tree, below the trunk and with room under the fanout limit. Each such
+buffer is tried on the placement estimate, since the wire to a higher buffer
+can cost more than the levels that it saves, and the gate keeps the tap that
+leaves its registers nearest the target, or else the latest tap that leaves
+them early. Every early gate then gets a delay cell behind its output, in
+front of its top buffer, chosen from the kit's delay cells so that its
+registers end near the target; there it toggles only while the gate is
+open, and its small input does not hang on a long net of the upper levels,
+where the antenna repair would give it a diode. Each cell is chosen on one
+new estimate, the others' effect predicted by the difference of their own
+delays. No chain of buffers serves as delay.
+
+Level by level, the path to the latest ungated ``clk`` register on the
+placed frozen database, slow corner (run record Clock power, trial 4):
+
+LEVEL_TABLE
+
+The narrowed outline gives the same levels within LEVEL_NARROW. The clock
+network with its wires and every tree cell counted is estimated at
+CLOCK_TREE mW at the tree stage and CLOCK_GRT mW at global route with the
+workload's activity, against 28.3 and 30.0 mW for release 1.0's tree on the
+same estimate (sign-off read 28.8 mW routed), and the block at BLOCK_TREE
+and BLOCK_GRT mW.
 
 The SRAM clock pins are clocked 1.0 ns ahead of the registers' mean at the
 slow corner. SRAM inputs need 0.85 to 1.08 ns of hold there, so an SRAM
@@ -482,7 +522,9 @@ of the ``clk`` tree, so delay cells at its port bring its mean arrival to
 that of ``clk``.
 
 Both balances are made on the placement estimate, and the routed wires move
-them, the more so with small tree buffers. The ECO stage therefore sizes the
+them, the more so with small tree buffers: a small buffer moves four to
+seven times as far as a sg13g2_buf_16 for the same error of a wire's
+estimate. The ECO stage of each revision therefore sizes the
 delay cells again on the routed database's extraction at the slow corner,
 in its first round. The ``axil_clk`` port cells are swapped among the delay
 cells, or one is added or removed, until the two means are within 0.05 ns.
@@ -511,12 +553,17 @@ The own clock check holds the routed tree to these targets.
      - within 0.2 ns
      - within 0.2 ns
 
-The insertion limit at the slow corner is the trunk and register tree's
-2.1 to 2.3 ns, half the spread allowed below, and 0.45 to 0.65 ns for the
-routed wires and the repair after the tree. The fast limit scales it by the fast corner's delays, about
-half of the slow ones. The spread of 0.5 ns is the larger of 3 % of the
-period and 500 ps. The SRAM window is the 1.0 ns target with 0.3 ns for the
-routed wires, and about half of it at the fast corner.
+The insertion limit at the slow corner is the trunk and levels' LEVEL_MAX ns on
+the placed database, half the spread allowed below, and the rest for the
+routed wires and the repair after the tree; in release 1.0 the latest
+register moved by less than 0.1 ns from the tree stage to the routed
+database, and a tree of small buffers moves further for the same wire
+error. The fast limit scales it by the fast corner's delays, about half of
+the slow ones. The spread of 0.5 ns is the larger of 3 % of the period and
+500 ps. The SRAM window is the 1.0 ns target with 0.3 ns for the routed
+wires, and about half of it at the fast corner. These targets stand for
+release 1.1's tree as they did for release 1.0's: the level estimate above
+leaves each of them a margin.
 
 A one-cycle event of ``clk`` could be missed by ``axil_clk``, so counts and
 states cross as levels and events cross as toggles. A toggle receiver copies

@@ -324,9 +324,11 @@ proc delay_pins {label pins group target} {
         }
         set first [get_pins [lindex $pins 0]]
         set net [get_nets -of_objects $first]
-        set location [[sta::sta_to_db_inst [get_cells -of_objects $first]] getLocation]
+        # The cell stands at the pin: the origin of an SRAM lies 300 to
+        # 440 um from its clock pin, and a small cell there drove that wire.
+        set box [[sta::sta_to_db_pin $first] getBBox]
         insert_buffer -buffer_cell [lindex $delay_cells 0] -net $net -load_pins [get_pins $pins] \
-            -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+            -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
             -buffer_name clock_delay$delay_index -net_name clock_delay_net$delay_index
         incr delay_index
         estimate_parasitics -placement
@@ -368,8 +370,14 @@ proc register_mean_arrival {clock} {
 # REGISTER BRANCHES
 # The ungated registers sit on leaves all over the register tree, which has
 # no branch root of their own, so they set the target. A gate whose
-# registers arrive earlier takes a delay cell at its clock pin, and one that
-# arrives later is reported.
+# registers arrive earlier takes a delay cell behind its output, and one
+# that arrives later is reported. The delay cell went in front of the
+# gate's clock pin until release 1.1; since the levels were rebuilt a gate
+# hangs on a net of the upper levels, up to 1.4 mm long, and in trial 3 the
+# small input of a delay cell there took an antenna diode, five on one
+# net, which broke the fanout limit of eight. Behind the gate the delay
+# cell drives the gate's one top buffer beside it, and it toggles only
+# while the gate is open.
 set groups [clock_groups clk]
 dict for {group pins} $groups {
     if {$group ne "macros"} {
@@ -456,7 +464,8 @@ dict for {group pins} $groups {
 estimate_parasitics -placement
 dict for {group pins} $groups {
     if {$group ne "macros" && $group ne "ungated"} {
-        delay_pins "clk $group" [list $group/CLK] $pins $target
+        set gate_loads [get_pins -of_objects [get_nets -of_objects [get_pins $group/GCLK]] -filter "direction == input"]
+        delay_pins "clk $group" [lmap pin $gate_loads {get_full_name $pin}] $pins $target
     }
 }
 detailed_placement

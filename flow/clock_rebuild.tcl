@@ -164,12 +164,12 @@ proc rebuild_collect {net protect units_var inner_var} {
 
 # Split points into groups of eight at most, along the longer side of
 # their extent, so that each group is as compact as the count allows.
-proc rebuild_partition {points} {
+proc rebuild_partition {points {size 8}} {
     set count [llength $points]
-    if {$count <= 8} {
+    if {$count <= $size} {
         return [list $points]
     }
-    set groups [expr {int(ceil($count / 8.0))}]
+    set groups [expr {int(ceil($count / double($size)))}]
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -178,8 +178,8 @@ proc rebuild_partition {points} {
     set sorted [lsort -integer -index $axis $points]
     set first_groups [expr {$groups / 2}]
     set first [expr {int(round($count * double($first_groups) / $groups))}]
-    return [concat [rebuild_partition [lrange $sorted 0 [expr {$first - 1}]]] \
-        [rebuild_partition [lrange $sorted $first end]]]
+    return [concat [rebuild_partition [lrange $sorted 0 [expr {$first - 1}]] $size] \
+        [rebuild_partition [lrange $sorted $first end] $size]]
 }
 
 # Build the levels above the units until at most `slots` nodes remain,
@@ -207,7 +207,7 @@ proc rebuild_levels {nodes top_net slots prefix} {
             incr height
             continue
         }
-        if {!$higher && [llength $here] <= $slots} {
+        if {!$higher && [llength $here] <= min($slots, 7)} {
             foreach node $here {
                 [lindex $node 3] connect $top_net
             }
@@ -231,7 +231,11 @@ proc rebuild_levels {nodes top_net slots prefix} {
             if {[llength $side] == 0} {
                 continue
             }
-            foreach group [rebuild_partition $side] {
+            # A net above the leaves' parents runs up to 1.4 mm, and the
+            # antenna repair put a diode on such nets in trial 3 (one on a
+            # net of eight loads, which broke the fanout limit). Those
+            # levels take seven loads, leaving room for one diode.
+            foreach group [rebuild_partition $side [expr {$height >= 2 ? 7 : 8}]] {
                 set x 0
                 set y 0
                 foreach node $group {
@@ -304,11 +308,46 @@ proc rebuild_tree {driver protect slots prefix} {
     foreach unit $units {
         [lindex $unit 1] disconnect
     }
+    # A register that hung on an inner buffer joins the nearest leaf within
+    # 60 um that has room: grouped among themselves, such registers made
+    # leaf nets of up to 346 fF across a unit in trial 3.
+    set leaves {}
+    foreach unit $units {
+        if {[lindex $unit 0] eq "leaf"} {
+            lappend leaves [[lindex $unit 1] getInst]
+        }
+    }
+    set kept {}
+    set joined 0
+    foreach unit $units {
+        if {[lindex $unit 0] ne "sink"} {
+            lappend kept $unit
+            continue
+        }
+        lassign [rebuild_iterm_point [lindex $unit 1]] x y
+        set best ""
+        set best_distance [expr {60 * $::rebuild_dbu}]
+        foreach leaf $leaves {
+            lassign [rebuild_centre $leaf] lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$distance <= $best_distance && [llength [rebuild_loads [[rebuild_output $leaf] getNet]]] < 8} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            lappend kept $unit
+        } else {
+            [lindex $unit 1] connect [[rebuild_output $best] getNet]
+            incr joined
+        }
+    }
+    set units $kept
     set nodes [lmap unit $units {rebuild_node $unit}]
     set created [rebuild_levels $nodes $top_net $slots $prefix]
     set heights [lsort -integer -unique [lmap node $nodes {lindex $node 2}]]
-    puts [format "%s: %d dummy loads and %d inner buffers removed, %d units of heights %s, %d buffers built" \
-        $prefix $removed [llength $inner] [llength $units] [join $heights ,] [llength $created]]
+    puts [format "%s: %d dummy loads and %d inner buffers removed, %d registers joined to leaves, %d units of heights %s, %d buffers built" \
+        $prefix $removed [llength $inner] $joined [llength $units] [join $heights ,] [llength $created]]
     return $created
 }
 

@@ -1,0 +1,192 @@
+Clock power (release 1.1)
+=========================
+
+Release 1.0 draws 77.3 mW, of which sign-off's ``clock_power_mw`` is
+28.8 mW. The specification's section "Clocks and resets" now builds the
+levels of the tree in the flow and sizes each buffer to its load; this
+record holds the baseline, each trial that decided something, and what it
+changed. The goals are ``clock_power_mw`` at most 13 mW and ``power_mw`` at
+most 62 mW on each revision (typical corner, workload activity), with every
+other figure within its limit.
+
+How the trials are judged
+-------------------------
+
+``flow/clock_estimate.tcl`` reads a database of any stage, counts its tree
+(cells by type, dummy loads, buffers of fanout one or two, depth of every
+register below the port, wire and pin capacitance of the clock nets),
+estimates power at the typical corner with the wires of the stage
+(placement estimate, global route, or a SPEF), and traces the clock path to
+the latest register of each clock at the slow corner. The gated branches
+toggle only while their enables let them, so the estimate reads the
+workload activity that a sign-off run wrote; every trial here used run K's
+(sign-off of ccdc0b6). On run K's own final database with sign-off's
+typical SPEF it gives ``clock_power_mw`` 28.78 mW, equal to sign-off's
+28.78 mW, and 76.96 mW in all against sign-off's 77.32 mW (sign-off reads
+the SRAMs' power from its own copies of their views). The estimate is a
+trial's measure, not a sign-off figure.
+
+The own clock check (``checks/clock_tree.tcl``) was run on each trial's
+databases too; before routing it reads the placement estimate. All trials
+ran at four threads (trial 4 at three) beside the clean build of release
+1.0, so their times are not comparable with that build's.
+
+Baseline: release 1.0
+---------------------
+
+Sign-off power of run K's database, summed by class from sign-off's power
+table with ``flow/power_table.py`` (``clock_power/release10_classes_runK.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - power (mW)
+   * - clock tree buffers
+     - 1,656 (1,637 sg13g2_buf_16)
+     - 26.85
+   * - dummy loads
+     - 445 (342 inverters, 66 sg13g2_buf_16, 37 sg13g2_buf_8)
+     - 1.45
+   * - clock delay cells
+     - 48
+     - 0.32
+   * - clock gates
+     - 47
+     - 0.14
+   * - flip-flops
+     - 7,740
+     - 27.80
+   * - SRAMs
+     - 10
+     - 6.52
+   * - repair buffers and hold delay cells
+     - 5,586
+     - 3.84
+   * - logic, ties and fill
+     - 131,181
+     - 10.39
+   * - all (sign-off ``power_mw``)
+     - 
+     - 77.32
+
+The same by sign-off's groups: ``clock_power_mw`` 28.78, sequential 27.80,
+combinational 14.22, macros 6.52 mW. The clean build of release 1.0 in one
+piece gives each revision's baseline again (run record Release 1.0 in one
+piece).
+
+Release 1.0's tree on the estimate (run K's databases):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clock (mW)
+     - block (mW)
+     - clock wire (pF)
+     - clock pins (pF)
+   * - tree stage, after repair (placement estimate)
+     - 28.32
+     - 75.95
+     - 37.42
+     - 55.36
+   * - global route
+     - 30.00
+     - 79.25
+     - 51.07
+     - 55.36
+   * - final, sign-off's typical SPEF
+     - 28.78
+     - 76.96
+     - 41.42
+     - 55.36
+
+2,197 tree cells on 1,754 clock nets: 1,704 sg13g2_buf_16, 445 dummy loads,
+198 buffers driving one or two loads. The ungated ``clk`` registers lie 15
+cells below the port (2,066 of them), the gated ones 12 to 14
+(``clock_power/release10_*.rpt``).
+
+Trial 1: levels rebuilt, frozen outline (tree stage)
+----------------------------------------------------
+
+The tree builder's leaf clusters kept, its inner buffers removed, the
+levels rebuilt eight loads to a buffer with each load at its own height,
+each buffer sized to its load. Three faults showed on the way:
+
+* Sizing read every net's load with the wire missing. A resized cell
+  leaves the estimate of its nets stale until the next estimate, so once
+  the leaves were sized, every level above read pins only and took
+  sg13g2_buf_2: a buf_2 drove 163 to 254 fF, and the ungated registers came
+  at a mean of 4.93 ns at the slow corner. Fix: each level is read in full,
+  sized, and estimated again before the level above.
+* With the inner buffers removed through ``remove_buffers`` by name, the
+  names' escaped brackets matched nothing, and ``remove_buffers`` with an
+  unmatched argument stripped every buffer of the design, the tree with it.
+  Fix: each cell is found by its exact name (``sta::find_instance``) and the
+  step fails if one is missing.
+* At the top, the SRAM branch held six of the trunk centre buffer's eight
+  loads, so the register tree had to narrow to two nodes, one level more
+  than its loads need (six levels below the trunk).
+
+With the first two fixed, at the tree stage before balancing
+(``clock_power/trial1_levels.rpt``): clock 9.02 mW and block 56.24 mW on the
+estimate, 1,489 tree cells, no dummy load, every one of the 7,510 registers
+9 cells below the port, slow arrivals 2.070 to 2.635 ns.
+
+Trial 2: SRAM hub and balance, frozen outline (tree stage)
+----------------------------------------------------------
+
+The SRAM branch moved behind one hub buffer beside the trunk centre
+buffer, which freed seven loads for the register tree and took a level out.
+After the balance (``clock_power/trial2_tree.rpt``): clock 9.35 mW, block
+56.57 mW; own clock check on the placement estimate: ``clk`` insertion
+1.999 to 2.466 ns at slow (spread 0.467 ns against 0.5), 0.993 to 1.281 ns
+at fast, SRAMs 0.780 to 0.948 ns ahead, ``axil_clk`` +0.032 ns.
+
+Diagnosis: eleven gates ended 0.05 to 0.24 ns later than the ungated
+registers. The balance swaps a delay cell's master and reads the group's
+mean without a new estimate; the swap leaves the tree net above it stale,
+read without its wire, so the group read early and the swap chose too slow
+a cell. Fix: the group's mean is read once on a new estimate with the first
+cell in place, and every other cell's mean is predicted from it by the
+difference of the cells' own delays (``flow/clock_balance.tcl``, delay
+cells).
+
+The narrowed outline with trial 2's scripts, on run R's placed database
+(``clock_power/narrow_trial2_tree.rpt``): clock 9.20 mW, block 56.79 mW,
+``clk`` insertion 2.040 to 2.462 ns at slow (spread 0.422 ns), SRAMs 0.617
+to 1.058 ns ahead at slow, which misses the 0.7 ns floor; the plan
+rebalances the SRAM delay cells on the routed database in the ECO stage.
+
+Trial 3: predicted swaps, frozen outline (tree stage and global route)
+----------------------------------------------------------------------
+
+Tree stage after repair (``clock_power/trial3_tree.rpt``): clock 9.36 mW,
+block 56.56 mW, against 28.32 and 75.95 mW for release 1.0's tree on the
+same estimate. 1,544 tree cells (1,295 sg13g2_buf_2, 111 sg13g2_buf_4,
+31 sg13g2_buf_8, 17 sg13g2_buf_16, 43 delay cells, 47 gates); registers 8
+to 10 cells below the port. Own clock check: ``clk`` 1.993 to 2.386 ns at
+slow (spread 0.393 ns), 0.991 to 1.277 ns at fast, SRAMs 0.783 to 0.951 ns
+ahead, ``axil_clk`` +0.028 ns. Setup +0.145 ns, hold +0.047 ns slow and
++0.038 ns fast after repair (run K: +0.293, +0.045, +0.017).
+
+Global route (``clock_power/trial3_grt.rpt``): 15.01 % of the resources,
+no overflow (run K 15.21 %); clock 10.48 mW and block 59.26 mW on the
+estimate, against 30.00 and 79.25 mW for release 1.0's tree; setup
++0.077 ns, hold +0.149 ns slow and +0.050 ns fast after the two repair
+rounds. Own clock check at global route: spread 0.406 ns slow, 0.287 ns
+fast, latest register 2.398 ns slow and 1.277 ns fast.
+
+Diagnosis at global route: the antenna repair put diodes on four clock
+nets. On one net of the upper levels, 1.4 mm long, five diodes sat beside
+five delay cells in front of gates' clock pins, whose inputs are the
+smallest of the tree, and with the net's seven loads they made twelve
+loads against the fanout limit of eight; an eight-load net took one diode
+beside a buffer and made nine. A leaf built from two registers that had
+hung far apart on an inner buffer carried 216 fF of wire. Fixes for trial
+4: the delay cell of an early gate goes behind the gate, in front of its
+top buffer (where it also toggles only while the gate is open); the levels
+above the leaves' parents take seven loads, leaving room for one diode; a
+register that hung on an inner buffer joins the nearest leaf with room
+within 60 um.
