@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was worked through as a
 concrete case. A second set of cases (rows 10 to 13) came from a later
-reading of the plan and the requirements, and a third (rows 14 to 18) from
-the review of the narrowed revision's plan. The fix column says what the
+reading of the plan and the requirements, a third (rows 14 to 18) from
+the review of the narrowed revision's plan, and a fourth (rows 19 to 22)
+from the review of the clock power plan of release 1.1. The fix column says what the
 specification now requires. The last column names the bench run or flow run
 that shows the case.
 
@@ -191,3 +192,56 @@ that shows the case.
        named by commit in both configurations and the README.
      - sign-off ``equiv`` and ``frozen`` on ``aligner_narrow`` against that
        netlist (run R: both pass, start run K's final database)
+   * - 19
+     - The clock power budget was counted on pins only. The clock nets carry
+       41.4 pF of wire, about half of the clock switching power, a tree of
+       small buffers still draws about 2.4 mW inside its cells, and the
+       445 dummy loads draw 1.9 mW with their input pins, so sizing every
+       buffer down alone does not reach 12 mW.
+     - high
+     - The dummy loads and the register tree's repeaters go first: the
+       levels are rebuilt eight loads to a buffer with no dummy load, then
+       each buffer is sized to its load. Each trial is estimated with wire
+       and every tree cell counted, at the tree stage and at global route,
+       against release 1.0's tree on the same estimate; the budget is
+       ``clock_power_mw`` at most 13 mW and ``power_mw`` at most 62 mW.
+     - ``flow/clock_estimate.tcl`` on each trial (run record Clock power:
+       release 1.0's tree 28.3 mW at the tree stage and 30.0 mW at global
+       route; trial 3 9.4 and 10.5 mW, block 56.6 and 59.3 mW), and sign-off
+       ``goals`` on both revisions in release 1.1's run, not yet run
+   * - 20
+     - The sizes that reach the budget break the 3.0 ns insertion limit.
+       Twelve sized levels of 45 to 85 fF each take 0.21 to 0.25 ns at the
+       slow corner as sg13g2_buf_4, which puts the latest register at 2.7 to
+       2.9 ns before routing.
+     - high
+     - Depth is cut, not drive: registers lie 8 to 10 cells below the port
+       instead of 12 to 15. The specification's clock section estimates
+       insertion level by level before the sizes are fixed and keeps its
+       targets.
+     - own clock check on each trial's tree-stage and global-route
+       databases (trial 3: latest register 2.39 ns slow and 1.28 ns fast at
+       the tree stage, 2.40 and 1.28 ns at global route), and on both routed
+       revisions in release 1.1's run, not yet run
+   * - 21
+     - The ``axil_clk`` offset drifts from the estimate to the route. It
+       read +0.061 ns at the tree stage and -0.143 ns routed in run R, with
+       sg13g2_buf_16 throughout, and a small buffer moves four to seven
+       times as far for the same wire error.
+     - medium
+     - The ECO stage balances the ``axil_clk`` port delay cells and the
+       SRAM delay cells again on the routed, extracted database of both
+       revisions (``flow/clock_eco.tcl``), before its repair.
+     - the step's own trial on run K's routed database (a port cell forced
+       to the slowest master, -0.422 ns, came back to -0.019 ns; a missing
+       port cell, +0.252 ns, ended at -0.007 ns), and the own clock check
+       on both routed revisions in release 1.1's run, not yet run
+   * - 22
+     - Nothing held the clock network budget: sign-off reports
+       ``clock_power_mw`` (28.78 mW in run K) and ``power_mw``, but neither
+       had a goal, so a clock network over its budget would pass.
+     - low
+     - A goal on ``clock_power_mw`` (at most 13 mW) and on ``power_mw``
+       (at most 62 mW) in both configurations.
+     - sign-off ``goals`` on both revisions in release 1.1's run, not yet
+       run

@@ -494,17 +494,79 @@ where the antenna repair would give it a diode. Each cell is chosen on one
 new estimate, the others' effect predicted by the difference of their own
 delays. No chain of buffers serves as delay.
 
-Level by level, the path to the latest ungated ``clk`` register on the
-placed frozen database, slow corner (run record Clock power, trial 4):
+Level by level, the path to the latest ``clk`` register on the placed
+frozen database after the balance, slow corner with the SDC's derate (run
+record Clock power, trial 5):
 
-LEVEL_TABLE
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 10 14 14 22
 
-The narrowed outline gives the same levels within LEVEL_NARROW. The clock
-network with its wires and every tree cell counted is estimated at
-CLOCK_TREE mW at the tree stage and CLOCK_GRT mW at global route with the
-workload's activity, against 28.3 and 30.0 mW for release 1.0's tree on the
-same estimate (sign-off read 28.8 mW routed), and the block at BLOCK_TREE
-and BLOCK_GRT mW.
+   * - level
+     - cell
+     - loads
+     - wire (fF)
+     - pins (fF)
+     - output at (ns)
+   * - root, beside the pin
+     - sg13g2_buf_16
+     - 1
+     - 62
+     - 8
+     - 0.18
+   * - trunk repeater
+     - sg13g2_buf_8
+     - 1
+     - 48
+     - 16
+     - 0.36
+   * - trunk centre
+     - sg13g2_buf_16
+     - 5
+     - 225
+     - 49
+     - 0.53
+   * - level 5
+     - sg13g2_buf_8
+     - 7
+     - 248
+     - 44
+     - 1.13
+   * - level 4
+     - sg13g2_buf_16
+     - 7
+     - 274
+     - 48
+     - 1.44
+   * - level 3
+     - sg13g2_buf_16
+     - 7
+     - 307
+     - 23
+     - 1.74
+   * - level 2
+     - sg13g2_buf_4
+     - 8
+     - 70
+     - 20
+     - 2.30
+   * - leaf
+     - sg13g2_buf_2
+     - 8
+     - 24
+     - 22
+     - 2.59
+
+This register is the latest of the 7,510 at the slow corner; the arrivals
+run from 2.09 to 2.59 ns with the derate of the SDC, and from 1.99 to
+2.44 ns without it as the own clock check reads them (0.97 to 1.38 ns at
+the fast corner). On the narrowed outline the same levels gave a latest
+register at 2.46 ns (trial 2's scripts). The clock network with its wires
+and every tree cell counted is estimated at 8.8 mW on this database and
+10.5 mW at global route (trial 3, the same levels before the last fixes)
+with the workload's activity, against 28.3 and 30.0 mW for release 1.0's
+tree on the same estimate (sign-off read 28.8 mW routed), and the block at
+56.0 and 59.3 mW.
 
 The SRAM clock pins are clocked 1.0 ns ahead of the registers' mean at the
 slow corner. SRAM inputs need 0.85 to 1.08 ns of hold there, so an SRAM
@@ -553,12 +615,12 @@ The own clock check holds the routed tree to these targets.
      - within 0.2 ns
      - within 0.2 ns
 
-The insertion limit at the slow corner is the trunk and levels' LEVEL_MAX ns on
-the placed database, half the spread allowed below, and the rest for the
-routed wires and the repair after the tree; in release 1.0 the latest
-register moved by less than 0.1 ns from the tree stage to the routed
-database, and a tree of small buffers moves further for the same wire
-error. The fast limit scales it by the fast corner's delays, about half of
+The insertion limit at the slow corner is the trunk and levels' 2.4 to
+2.5 ns on the placed database, half the spread allowed below, and the rest for the
+routed wires and the repair after the tree, since a tree of small buffers
+moves further than release 1.0's for the same wire error (trial 3's latest
+register moved from 2.39 to 2.40 ns between the tree stage and global
+route). The fast limit scales it by the fast corner's delays, about half of
 the slow ones. The spread of 0.5 ns is the larger of 3 % of the period and
 500 ps. The SRAM window is the 1.0 ns target with 0.3 ns for the routed
 wires, and about half of it at the fast corner. These targets stand for

@@ -69,16 +69,6 @@ if {$wires eq "placement"} {
     fail "ESTIMATE_WIRES is neither placement, global_route nor a SPEF file: $wires"
 }
 
-# WORKLOAD ACTIVITY
-# The file sets the activity of every pin and port that the workload
-# simulation saw; tree cells that it does not name take the activity that
-# the timer propagates from the clock and the gates' enables.
-namespace eval ::so {}
-source $activity
-if {[array size ::so::activity] == 0} {
-    fail "$activity sets no activity"
-}
-
 set lines {}
 proc line {text} {
     global lines
@@ -101,6 +91,7 @@ proc output_iterm {inst} {
     return ""
 }
 set cells_by_master [dict create]
+set tree_insts [dict create]
 set dummies 0
 set repeaters 0
 set depths [dict create]
@@ -130,6 +121,9 @@ foreach port {clk axil_clk} {
                 || [string match sg13g2_dlygate* $master] || [string match *lgcp* $master])}]
             if {$tree_cell && [[$iterm getMTerm] getName] ne "GATE"} {
                 dict incr cells_by_master $master
+                if {![string match *lgcp* $master]} {
+                    dict set tree_insts [$inst getName] 1
+                }
                 set out_net [$output getNet]
                 set out_loads 0
                 set tree_loads 0
@@ -155,6 +149,44 @@ foreach port {clk axil_clk} {
         }
     }
 }
+# WORKLOAD ACTIVITY
+# The file sets the activity of every pin and port that the workload
+# simulation saw on the netlist that it simulated. Names of tree buffers
+# and delay cells recur from one tree to another for other cells (a delay
+# cell that stood in front of a gate in release 1.0 has the name of one
+# behind a gate now), so their pins take no activity from the file: the
+# timer propagates it through them from the clock and the gates, whose
+# enables and outputs the file gives.
+set text [read [set channel [open $activity]]]
+close $channel
+array set workload {}
+foreach {-> name values} [regexp -all -inline -line {^set "::so::activity\((.+)\)" \{([^\}]*)\}$} $text] {
+    set workload([string map {\\ {}} $name]) $values
+}
+if {[array size workload] == 0} {
+    fail "$activity sets no activity"
+}
+set applied 0
+foreach pin [get_pins -hierarchical *] {
+    set full [get_full_name $pin]
+    if {[dict exists $tree_insts [string range $full 0 [expr {[string last / $full] - 1}]]]} {
+        continue
+    }
+    set name [string map {\\ {} / .} $full]
+    if {[info exists workload($name)]} {
+        sta::set_power_pin_activity $pin {*}$workload($name)
+        incr applied
+    }
+}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[info exists workload($name)]} {
+        sta::set_power_input_port_activity $port {*}$workload($name)
+        incr applied
+    }
+}
+puts "workload activity set on $applied pins and ports, tree cells left to propagation"
+
 set total_cells [tcl::mathop::+ {*}[dict values $cells_by_master]]
 line [format "tree cells %d on %d clock nets: %s" $total_cells $nets \
     [join [lmap {master count} [lsort -stride 2 -index 0 $cells_by_master] {format "%s %d" $master $count}] ", "]]

@@ -164,22 +164,22 @@ proc rebuild_collect {net protect units_var inner_var} {
 
 # Split points into groups of eight at most, along the longer side of
 # their extent, so that each group is as compact as the count allows.
-proc rebuild_partition {points {size 8}} {
+proc rebuild_partition {points {size 8} {span 0}} {
     set count [llength $points]
-    if {$count <= $size} {
-        return [list $points]
-    }
-    set groups [expr {int(ceil($count / double($size)))}]
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= $size && ($span == 0 || $count == 1 || $width + $height <= $span)} {
+        return [list $points]
+    }
+    set groups [expr {max(2, int(ceil($count / double($size))))}]
     set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -integer -index $axis $points]
     set first_groups [expr {$groups / 2}]
     set first [expr {int(round($count * double($first_groups) / $groups))}]
-    return [concat [rebuild_partition [lrange $sorted 0 [expr {$first - 1}]] $size] \
-        [rebuild_partition [lrange $sorted $first end] $size]]
+    return [concat [rebuild_partition [lrange $sorted 0 [expr {$first - 1}]] $size $span] \
+        [rebuild_partition [lrange $sorted $first end] $size $span]]
 }
 
 # Build the levels above the units until at most `slots` nodes remain,
@@ -235,7 +235,11 @@ proc rebuild_levels {nodes top_net slots prefix} {
             # antenna repair put a diode on such nets in trial 3 (one on a
             # net of eight loads, which broke the fanout limit). Those
             # levels take seven loads, leaving room for one diode.
-            foreach group [rebuild_partition $side [expr {$height >= 2 ? 7 : 8}]] {
+            # Registers left at height 0 lie apart (a leaf of six of them
+            # carried 341 fF in trial 4), so their groups also span at most
+            # 120 um, half-perimeter, like a leaf cluster of the builder.
+            set span [expr {$height == 0 ? 120 * $::rebuild_dbu : 0}]
+            foreach group [rebuild_partition $side [expr {$height >= 2 ? 7 : 8}] $span] {
                 set x 0
                 set y 0
                 foreach node $group {

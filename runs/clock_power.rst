@@ -190,3 +190,46 @@ top buffer (where it also toggles only while the gate is open); the levels
 above the leaves' parents take seven loads, leaving room for one diode; a
 register that hung on an inner buffer joins the nearest leaf with room
 within 60 um.
+
+Trial 4: delay cells behind the gates, frozen outline (tree stage)
+-----------------------------------------------------------------
+
+With trial 3's three fixes, after the balance (``clock_power/trial4_tree.rpt``):
+clock 9.02 mW and block 56.24 mW on the estimate. Each gate's delay cell
+was predicted within 10 ps of its result, since the gate's output net now
+isolates it from the stale tree net. Own clock check: ``clk`` 1.986 to
+2.448 ns at slow (spread 0.462 ns), 0.971 to 1.424 ns at fast (spread
+0.453 ns), SRAMs 0.761 to 0.928 ns ahead, ``axil_clk`` +0.052 ns.
+
+Two findings. First, the estimate had read 10.35 mW for this database:
+the workload file names its pins by the simulated netlist, and a delay cell
+that stood in front of a gate in release 1.0 lends its name, and its
+ungated activity, to one behind a gate now, which the timer then carried
+down the gated tree. The estimate now gives no tree buffer or delay cell
+the file's activity and lets the timer propagate it from the clock and the
+gates; on run K's final database it still reads 28.78 mW, and every
+figure in this record is of the corrected estimate. Second, the latest
+fast-corner register hung on a leaf of six registers that had been left at
+height 0, far apart, with 341 fF of wire. Fix: registers left at height 0
+are grouped within 120 um (half-perimeter), like the builder's leaf
+clusters.
+
+Trial 5: height-0 groups held together, frozen outline (tree stage)
+-------------------------------------------------------------------
+
+After the balance (``clock_power/trial5_tree.rpt``): clock 8.81 mW and
+block 56.03 mW on the estimate, against 28.32 and 75.95 mW for release
+1.0's tree; 1,550 tree cells (1,307 sg13g2_buf_2, 109 sg13g2_buf_4, 30
+sg13g2_buf_8, 14 sg13g2_buf_16, 43 delay cells, 47 gates), no dummy load,
+33.4 pF of clock wire against 37.4 pF and 27.8 pF of pins against 55.4 pF.
+Own clock check: ``clk`` 1.987 to 2.440 ns at slow (spread 0.453 ns),
+0.971 to 1.381 ns at fast (spread 0.410 ns), SRAMs 0.857 to 0.934 ns ahead
+at slow and 0.428 to 0.490 ns at fast, ``axil_clk`` +0.046 ns slow,
+-0.030 ns fast. The specification's clock section takes its level table
+from this database.
+
+The spread of 0.453 ns at slow leaves 0.047 ns of the 0.5 ns bound. Its
+two ends are both registers of the score unit under the ungated tree: the
+latest hangs below three levels of 274 to 307 fF nets, the earliest below
+short ones. The ungated tree is balanced by its levels only, not by delay
+cells; this is the figure to watch on the routed databases.
