@@ -344,6 +344,25 @@ proc delay_pins {label pins group target} {
         }
         estimate_parasitics -placement
         set after [group_mean $group]
+        # A cell whose input hangs on a long net reads a sharper slew on the
+        # stale estimate, and its prediction came 60 ps short in trial 6; a
+        # cell that overshoots on the new estimate gives way to the next
+        # faster one while that lands nearer the target.
+        set index [lsearch -exact $delay_cells $master]
+        while {$after - $target > 0.05 && $index < [llength $delay_cells] - 1} {
+            set faster [lindex $delay_cells [expr {$index + 1}]]
+            replace_cell $cell $faster
+            estimate_parasitics -placement
+            set trial [group_mean $group]
+            if {abs($trial - $target) >= abs($after - $target)} {
+                replace_cell $cell $master
+                estimate_parasitics -placement
+                break
+            }
+            set master $faster
+            set after $trial
+            incr index
+        }
         if {$after - $target > $target - $before} {
             puts [format "%s: no cell fits, mean stays %.3f ns, target %.3f ns" $label $before $target]
             if {[llength [get_cells -quiet [get_full_name $cell]]] != 1} {
@@ -385,6 +404,53 @@ dict for {group pins} $groups {
     }
 }
 set target [group_mean [dict get $groups ungated]]
+
+# UNGATED BRANCHES
+# The ungated registers are balanced by their levels alone, and in trial 5
+# of release 1.1 their arrivals spread over 0.45 ns at the slow corner on
+# the placed database, against the bound of 0.5 ns: branches under long
+# nets of the upper levels came late, those under short ones early. A
+# buffer of the second level whose registers arrive more than 0.1 ns before
+# the ungated registers' mean takes a delay cell in front of it, chosen as
+# a gate's is, so the early end of the spread moves up to the mean.
+proc registers_below {cell} {
+    set result {}
+    set front [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    while {[llength $front] > 0} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set load [get_cells -of_objects $pin]
+            if {[regexp {^sg13g2_(buf|dlygate)} [get_property $load ref_name]]} {
+                lappend front [get_nets -of_objects [get_pins -of_objects $load -filter "direction == output"]]
+            } else {
+                lappend result [get_full_name $pin]
+            }
+        }
+    }
+    return $result
+}
+set ungated_pins [dict create]
+foreach pin [dict get $groups ungated] {
+    dict set ungated_pins $pin 1
+}
+set lifted 0
+foreach cell [get_cells -quiet ctree_clk_h2_*] {
+    set members {}
+    foreach pin [registers_below $cell] {
+        if {[dict exists $ungated_pins $pin]} {
+            lappend members $pin
+        }
+    }
+    if {[llength $members] == 0 || $target - [group_mean $members] <= 0.1} {
+        continue
+    }
+    delay_pins "clk ungated [get_full_name $cell]" [list [get_full_name $cell]/A] $members $target
+    incr lifted
+}
+estimate_parasitics -placement
+set target [group_mean [dict get $groups ungated]]
+puts [format "clk ungated: %d second-level branches lifted, mean %.3f ns" $lifted $target]
 
 # A gate hangs on a leaf of the macro tree, so its registers come after
 # the ungated ones by the gate and its own tree. A gate that is later by

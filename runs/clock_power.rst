@@ -233,3 +233,43 @@ two ends are both registers of the score unit under the ungated tree: the
 latest hangs below three levels of 274 to 307 fF nets, the earliest below
 short ones. The ungated tree is balanced by its levels only, not by delay
 cells; this is the figure to watch on the routed databases.
+
+Trial 6: early ungated branches lifted, frozen outline (tree stage)
+-------------------------------------------------------------------
+
+A second-level buffer whose ungated registers arrive more than 0.1 ns
+before their mean takes a delay cell in front of it. Six branches were
+lifted (``clock_power/trial6_tree.rpt``): clock 8.85 mW and block 56.07 mW
+on the estimate; own clock check ``clk`` 2.050 to 2.440 ns at slow (spread
+0.391 ns, from 0.453), 1.011 to 1.381 ns at fast (spread 0.370 ns), SRAMs
+0.827 to 0.924 ns ahead, ``axil_clk`` +0.014 ns. These six cells were
+predicted 55 to 65 ps short of their result: their inputs hang on long
+nets, whose stale estimate gives a sharper slew. A cell that overshoots
+on the new estimate now gives way to the next faster one while that lands
+nearer the target; that step was written after trial 6 and has not run yet.
+
+Trial 3 routed, frozen outline
+------------------------------
+
+Trial 3's build (tree of trial 3, before trials 4 to 6's fixes) was routed
+and taken through the ECO stage with the routed clock balance
+(``clock_power/trial3_eco_excerpt.txt``). Before the ECO the extracted
+tree read ``axil_clk`` -0.035 ns against ``clk`` at slow and the SRAMs
+0.745 to 0.975 ns ahead; the balance removed the two score-macro delay
+cells and kept the rest, leaving the SRAMs 0.832 to 1.051 ns ahead. After
+ECO round 1, extracted: setup +0.139 ns at slow, hold +0.100 ns slow and
++0.050 ns fast. On the extracted wires of that round (nominal SPEF, run K's
+workload activity) the estimate reads the clock network at 9.54 mW and the
+block at 57.28 mW, with 37.4 pF of clock wire
+(``clock_power/trial3_eco_routed.rpt``); the net with five diodes and
+twelve loads is still there, as expected of trial 3's tree. The build was
+stopped in ECO round 2 at the session's landing time, so it has no final
+database and no sign-off run.
+
+Where it stands
+---------------
+
+Not yet run: a full build of trial 6's scripts on either outline, the
+narrowed revision beyond the tree stage, and any sign-off run of a release
+1.1 database, so ``clock_power_mw`` and ``power_mw`` have no sign-off
+figure yet. Every estimate above is under both goals (13 and 62 mW).
