@@ -209,3 +209,23 @@ that ``first_pass.rst`` states.
      - 0 (main rules), 0 antenna
      - as runs K and R
      - release.rst
+   * - release 1.0 in one piece, make signoff (not completed)
+     - 1ffaace
+     - stopped in the narrowed route
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - frozen netlist byte-identical to run K's
+     - release10_one_piece.rst
+   * - clock power trials 1 to 6 (release 1.1)
+     - 5a9f9cc to 4502ea7
+     - tree stage; trial 3 global route and ECO round 1
+     - +0.139 (trial 3, ECO round 1, extracted)
+     - 0
+     - +0.050 (trial 3, fast)
+     - 0 (trial 3)
+     - not run
+     - clock 8.85 mW estimated (trial 6)
+     - clock_power.rst

@@ -25,6 +25,19 @@ database); `runs/` records both and the release runs.
 |---|---|
 | ![routed aligner, run K of closure](runs/closure_k/layout_small.png) | ![routed aligner_narrow, run R](runs/narrow_r/layout_small.png) |
 
+**Release 1.1 (in progress).** The clock tree is being rebuilt to cut its
+power (specification, Clocks and resets; run record Clock power): the
+tree builder's levels are replaced by levels of eight loads built by the
+flow, with no dummy loads, each buffer sized to its load, and the
+`axil_clk` and SRAM delay cells balanced again on the routed database.
+Both configurations now carry goals of `clock_power_mw` at most 13 mW and
+`power_mw` at most 62 mW. No release 1.1 database has been signed off yet:
+the latest trial's estimates are 8.85 mW for the clock network and
+56.1 mW for the block at the tree stage (trial 6), and trial 3, routed,
+9.54 and 57.28 mW on its extraction, against release 1.0's 28.8 and
+77.3 mW at sign-off. `make signoff` on this commit builds the new tree, so
+release 1.0 is built from b2f5fb6 or 1ffaace.
+
 ## Targets and results
 
 Sign-off figures are the `signoff` command's release runs at 6a0b17d
@@ -50,7 +63,8 @@ the function rows hold for both.
 | clock slew | 150 ps at typical | 97.7 ps | 121.9 ps | sign-off `clocks` |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 0.489 of 0.595 ns, capacitance 280.5 of 300 fF | no pin over; worst slew 0.508 of 0.595 ns, capacitance 265.6 of 300 fF | sign-off `electrical` |
 | parasitics | every loaded net extracted | met | met | sign-off `parasitics` |
-| power | reported | 77.3 mW | 77.5 mW | sign-off `power` |
+| power | reported (release 1.1 goal: at most 62 mW) | 77.3 mW | 77.5 mW | sign-off `power` |
+| clock network power | reported (release 1.1 goal: at most 13 mW) | 28.8 mW | 28.7 mW | sign-off `clock_power_mw` |
 | static IR drop | 3 % per rail, fed at the chip's 200 um rows | 0.175 % VDD, 0.460 % VSS | 0.383 % VDD, 0.238 % VSS | sign-off `ir` |
 | DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antenna violations | the same | sign-off `drc`, `lvs`, `antenna` |
 | netlist against RTL | equal | `rtl`, `equiv`, `gatesim` pass | `rtl`, `equiv`, `gatesim` pass | sign-off |
