@@ -209,15 +209,15 @@ that ``first_pass.rst`` states.
      - 0 (main rules), 0 antenna
      - as runs K and R
      - release.rst
-   * - release 1.0 in one piece, make signoff (not completed)
+   * - release 1.0 in one piece, make signoff THREADS=8
      - 1ffaace
-     - stopped in the narrowed route
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - frozen netlist byte-identical to run K's
+     - sign-off and own checks, both revisions (2 h 51 min)
+     - +0.162 and +0.381
+     - 0
+     - +0.051 and +0.050
+     - 0
+     - 0 (main rules), 0 antenna
+     - as runs K and R; 77.32 and 77.52 mW
      - release10_one_piece.rst
    * - clock power trials 1 to 6 (release 1.1)
      - 5a9f9cc to 4502ea7

@@ -127,16 +127,20 @@ database as its `[frozen]` start and that synthesis netlist for `equiv`;
 `frozen` found 0 changes of logic, pins and pin order in run R, beside the
 22 south pins that the configuration excepts.
 
-**What the release rests on.** `make signoff` in one piece from a clean
-checkout takes about eight hours (the frozen build about four, the narrowed
-build about three and a half, and the two sign-off runs), longer than a
-working session here, so it was run in parts: run K is `make final views`
-and the own checks on a clean clone of 6a88466, run R is `make narrow` and
-the narrowed checks on a clean clone of 6a0b17d started from run K's build
-folder, and the sign-off and release runs read those two builds from a
-checkout of 6a0b17d. Between 6a88466 and 6a0b17d no file that the frozen
-build reads changed. The release runs are not a single clean `make
-signoff`.
+**What the release rests on.** Release 1.0 was first released from parts:
+run K is `make final views` and the own checks on a clean clone of
+6a88466, run R is `make narrow` and the narrowed checks on a clean clone of
+6a0b17d started from run K's build folder, and the release runs read those
+two builds from a checkout of 6a0b17d. It has since been built in one
+piece (run record Release 1.0 in one piece): `make signoff THREADS=8` on a
+clean clone of 1ffaace, with one four-thread build beside it, took 2 h
+51 min (frozen build 1 h 20 min, narrowed build 1 h 10 min, the two
+sign-off runs 16 min, the own checks 3 min) and ended with exit status 0,
+`SIGNOFF PASS aligner: 29 passed` and `SIGNOFF PASS aligner_narrow: 30
+passed` (`lock` not applicable in a clone with no locked limits beside
+it), `record` passing on both, and every own check of both revisions
+passing with the figures of runs K and R. A clean `make signoff` takes
+about three hours at `THREADS=8` on a machine of 15 cores.
 
 Closed in closure (runs E, G and K), and held in run R:
 
