@@ -127,6 +127,20 @@ signoff:
 		NARROW_PINS_ODB=build/aligner_narrow/6_final.odb || status=1; \
 	exit $$status
 
+# EXTRA DRC RULES
+# The kit's extra DRC rules, which a release of this size leaves out, run
+# once on each revision's built GDS through the sign-off command. The
+# configuration is generated here from the revision's own, with
+# extra_rules = true and nothing else changed, and the run has its own
+# --out, so it stays off the release run's path.
+drc-extra-%:
+	mkdir -p build/extra_drc
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$*.toml > build/extra_drc/$*.toml
+	grep -qx 'extra_rules = true' build/extra_drc/$*.toml
+	signoff run build/extra_drc/$*.toml --only drc --out build/signoff/extra_drc_$*
+
+drc-extra: drc-extra-aligner drc-extra-aligner_narrow
+
 # CHECKS
 check-floorplan: $(OUT)/4_place.odb
 	ODB=$(OUT)/4_place.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log

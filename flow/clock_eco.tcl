@@ -507,15 +507,90 @@ proc routed_clock_figures {sinks} {
     return $lines
 }
 
+# CLOCK LEAF SLEW
+# Sign-off holds register clock pins to 150 ps of slew at the typical
+# corner. The tree stage gives a leaf sg13g2_buf_2 up to 70 fF of
+# placement estimate, where the typical table of sg13g2_buf_2 reads about
+# 150 ps with 100 ps at its input: no margin for the routed wire. In trial
+# 7 one leaf's routed net put four register clock pins at 150.56 ps. Each
+# buffer that drives register clock pins is therefore sized again on its
+# extracted load, and only upwards: sg13g2_buf_2 up to 64 fF (about 140 ps
+# at typical), sg13g2_buf_4 up to 128 fF, sg13g2_buf_8 up to 256 fF, and
+# sg13g2_buf_16 above. Other masters are left as they are.
+set routed_leaf_limits {sg13g2_buf_2 64 sg13g2_buf_4 128 sg13g2_buf_8 256 sg13g2_buf_16 1e9}
+
+# The extraction's load of a net, the larger of the loaded corners, in fF.
+proc routed_load_ff {net_name} {
+    tee -quiet -variable text [list report_net -digits 5 $net_name]
+    if {![regexp -line {^\s*Total capacitance:\s*([0-9.]+(?:[eE][+-]?[0-9]+)?)(?:-([0-9.]+(?:[eE][+-]?[0-9]+)?))?} $text -> low high]} {
+        fail "no load read for clock net $net_name"
+    }
+    return [expr {($high ne "" ? $high : $low) * 1000.0}]
+}
+
+proc size_routed_leaves {sinks} {
+    global routed_leaf_limits
+    set drivers [dict create]
+    foreach clock {clk axil_clk} {
+        foreach pin [dict get $sinks $clock] {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net eq "NULL"} {
+                fail "register clock pin [get_full_name $pin] has no net"
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    dict set drivers [[$iterm getInst] getName] [$net getName]
+                }
+            }
+        }
+    }
+    if {[dict size $drivers] == 0} {
+        fail "no driver found for the register clock pins"
+    }
+    set masters [dict keys $routed_leaf_limits]
+    set lines {}
+    set largest 0.0
+    set swapped 0
+    dict for {name net} $drivers {
+        set master [master_of $name]
+        set index [lsearch -exact $masters $master]
+        if {$index < 0} {
+            continue
+        }
+        set load [routed_load_ff $net]
+        set largest [expr {max($largest, $load)}]
+        set choice $master
+        while {$load > [dict get $routed_leaf_limits $choice]} {
+            incr index
+            set choice [lindex $masters $index]
+        }
+        if {$choice ne $master} {
+            swap_master $name $choice
+            incr swapped
+            lappend lines [format "leaf %s: %.1f fF of extracted load, %s to %s" $name $load $master $choice]
+        }
+    }
+    if {$swapped > 0} {
+        reread_extracted
+    }
+    lappend lines [format "leaf sizing: %d buffers drive register clock pins, largest extracted load %.1f fF, %d resized" \
+        [dict size $drivers] $largest $swapped]
+    foreach line $lines {
+        puts $line
+    }
+    return $lines
+}
+
 proc balance_routed_clocks {report spef_prefix} {
     global sram_advance routed_spef_prefix
     set start [clock milliseconds]
     set routed_spef_prefix $spef_prefix
     set sinks [routed_clock_sinks]
     set before [routed_clock_figures $sinks]
+    set leaf_lines [size_routed_leaves $sinks]
     set axil_before [axil_offset $sinks slow]
 
-    set lines [balance_axil_port $sinks]
+    set lines [list {*}$leaf_lines {*}[balance_axil_port $sinks]]
 
     # SRAM pins in pairs share a branch buffer, so a cell that one of them
     # gains or loses moves the other. The pins are balanced again while a

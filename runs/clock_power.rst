@@ -266,6 +266,66 @@ twelve loads is still there, as expected of trial 3's tree. The build was
 stopped in ECO round 2 at the session's landing time, so it has no final
 database and no sign-off run.
 
+Trial 7: full build of trial 6's scripts, both outlines (sign-off)
+-------------------------------------------------------------------
+
+``make signoff THREADS=4`` on a clean clone of b29d22d (trial 6's scripts
+with the overshoot step), from 11:39 to about 15:50 UTC on 2026-12-22,
+beside release 1.0's run in one piece. Stage starts, frozen: tree 11:41,
+route 11:58, ECO 12:50, final 13:21; narrowed: tree 13:26, route 13:46,
+ECO 14:42, final 15:18; sign-off from 15:20. The machine was replaced
+after the session, and the build folder with it, so only the lines read
+during the session are kept here; nothing below was read again.
+
+``aligner``: ``SIGNOFF FAIL`` at 15:34, 27 checks passed, ``clocks`` and
+``record`` failed.
+
+- ``goals`` passed, 6 of 6: ``power_mw`` 57.14 (goal at most 62),
+  ``clock_power_mw`` 9.05 (at most 13), sequential 27.35, combinational
+  14.22, macros 6.52 mW; against release 1.0's 77.32 and 28.78 mW.
+- Figures: setup +0.246 ns at slow, hold +0.032 ns at fast, clock latency
+  2.207 ns, clock skew 0.573 ns (the tool's figure over all register
+  pins, both clocks and both corners; the own check's bound is per clock
+  and corner), IR drop 0.155 %, 50,723 placed cells.
+- ``clocks``: items ``slew/func/typ_1p20V_25C`` and ``slew/shift/typ``
+  failed with 150.56 ps against 150 ps at ``image_shadow[232]$_DFF_P_/CLK``;
+  4 of 7,740 register clock pins over, all four on one leaf
+  ``sg13g2_buf_2``.
+- ``record``: ``power_mw`` 57.14 against the recorded 77.32, cell area
+  9.31e5 against 9.96e5 um2. Expected of this job: the file is renewed
+  with ``--record`` on the release build.
+
+``aligner_narrow``: ``clocks`` failed as well (14 of 16 items passed); the
+failing items and the rest of the narrowed run and own checks were not
+read before the session ended.
+
+Diagnosis. The tree stage gives a leaf ``sg13g2_buf_2`` up to 70 fF of
+load on the placement estimate. The typical Liberty table of
+``sg13g2_buf_2`` reads 104 ps of output transition at 46.8 fF and 167 ps
+at 78 fF with 97 ps at its input, about 2 ps per fF, so 70 fF is 150 ps:
+the limit itself, with nothing left for the routed wire's extra
+capacitance and resistance. The 0.56 ps excess fits a routed net a little
+above its estimate; that net's extracted load was not read before the
+build was lost.
+
+Fix (``flow/clock_eco.tcl``, clock leaf slew). In ECO round 1, before the
+``axil_clk`` and SRAM balance, every buffer that drives register clock
+pins is sized again on its extracted load, upwards only:
+``sg13g2_buf_2`` up to 64 fF (about 140 ps at typical), ``sg13g2_buf_4``
+up to 128 fF, ``sg13g2_buf_8`` up to 256 fF, ``sg13g2_buf_16`` above. The
+ECO round then legalizes and routes the resized cells with its repairs.
+The tree stage keeps its 70 fF, so the tree and its power estimate stay
+those of trials 6 and 7; a leaf moved from ``sg13g2_buf_2`` to
+``sg13g2_buf_4`` costs a few microwatts. The hold slack of +0.032 ns at
+fast is lower than the +0.050 ns of trial 3; it passes.
+
+The step was first run on the tree stage's database of the same scripts
+(frozen outline, ``make cts THREADS=8``, placement estimate in place of the
+extraction): 1,214 buffers drive register clock pins, the largest load
+is 117.4 fF, and four leaves of 64.2 to 66.2 fF went from
+``sg13g2_buf_2`` to ``sg13g2_buf_4``. On the routed extraction it runs in
+the release 1.1 build.
+
 Where it stands
 ---------------
 
