@@ -137,7 +137,7 @@ drc-extra-%:
 	mkdir -p build/extra_drc
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$*.toml > build/extra_drc/$*.toml
 	grep -qx 'extra_rules = true' build/extra_drc/$*.toml
-	signoff run build/extra_drc/$*.toml --only drc --out build/signoff/extra_drc_$*
+	signoff run build/extra_drc/$*.toml --only drc -j $(THREADS) --out build/signoff/extra_drc_$*
 
 drc-extra: drc-extra-aligner drc-extra-aligner_narrow
 
