@@ -208,7 +208,10 @@ that shows the case.
      - ``flow/clock_estimate.tcl`` on each trial (run record Clock power:
        release 1.0's tree 28.3 mW at the tree stage and 30.0 mW at global
        route; trial 3 9.4 and 10.5 mW, block 56.6 and 59.3 mW), and sign-off
-       ``goals`` on both revisions in release 1.1's run, not yet run
+       ``goals`` on both revisions: passed in the release 1.1 candidate run
+       at 7d406e1 (run record Release 1.1 candidate run: clock 9.05 and
+       9.29 mW, block 57.15 and 58.25 mW); the release run itself is still
+       to be made
    * - 20
      - The sizes that reach the budget break the 3.0 ns insertion limit.
        Twelve sized levels of 45 to 85 fF each take 0.21 to 0.25 ns at the
@@ -222,7 +225,11 @@ that shows the case.
      - own clock check on each trial's tree-stage and global-route
        databases (trial 3: latest register 2.39 ns slow and 1.28 ns fast at
        the tree stage, 2.40 and 1.28 ns at global route), and on both routed
-       revisions in release 1.1's run, not yet run
+       revisions in the release 1.1 candidate run: insertion within its
+       limits (latest register 2.343 and 2.501 ns slow, 1.055 and 1.113 ns
+       fast), but the spread of ``clk`` at slow failed its bound (0.532 and
+       0.539 ns against 0.5 ns); the ECO's lift of early branches that
+       answers it has not yet run in a full build
    * - 21
      - The ``axil_clk`` offset drifts from the estimate to the route. It
        read +0.061 ns at the tree stage and -0.143 ns routed in run R, with
@@ -235,7 +242,9 @@ that shows the case.
      - the step's own trial on run K's routed database (a port cell forced
        to the slowest master, -0.422 ns, came back to -0.019 ns; a missing
        port cell, +0.252 ns, ended at -0.007 ns), and the own clock check
-       on both routed revisions in release 1.1's run, not yet run
+       on both routed revisions in the release 1.1 candidate run:
+       ``axil_clk`` minus ``clk`` +0.028 and +0.075 ns at slow, -0.005 ns at
+       fast on both (limit 0.2 ns), passed
    * - 22
      - Nothing held the clock network budget: sign-off reports
        ``clock_power_mw`` (28.78 mW in run K) and ``power_mw``, but neither
@@ -243,5 +252,5 @@ that shows the case.
      - low
      - A goal on ``clock_power_mw`` (at most 13 mW) and on ``power_mw``
        (at most 62 mW) in both configurations.
-     - sign-off ``goals`` on both revisions in release 1.1's run, not yet
-       run
+     - sign-off ``goals`` on both revisions: passed in the release 1.1
+       candidate run at 7d406e1 (6 of 6 and 7 of 7 items)

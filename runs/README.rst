@@ -229,3 +229,23 @@ that ``first_pass.rst`` states.
      - not run
      - clock 8.85 mW estimated (trial 6)
      - clock_power.rst
+   * - clock power trial 7 (release 1.1), make signoff THREADS=4
+     - b29d22d
+     - sign-off, frozen; narrowed clocks read
+     - +0.246 (frozen)
+     - 0
+     - +0.032 (frozen)
+     - not read
+     - not read
+     - 57.14 mW, clock 9.05 mW; clock slew 150.56 ps missed
+     - clock_power.rst
+   * - release 1.1 candidate, make signoff THREADS=8 SIGNOFF_FLAGS=--record
+     - 7d406e1
+     - sign-off and own checks, both revisions (3 h 20 min); own clock check missed
+     - +0.224 and +0.055
+     - 0
+     - +0.033 and +0.050
+     - 0
+     - 0 (main and extra rules, frozen), 0 antenna
+     - 57.15 and 58.25 mW, clock 9.05 and 9.29 mW
+     - release11.rst

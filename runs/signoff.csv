@@ -1,31 +1,31 @@
 name,figure,value
 aligner,bench_products,16
 aligner,bench_site_cycles,18525
-aligner,cell_area_um2,996273
+aligner,cell_area_um2,931175
 aligner,core_area_um2,3.40609e+06
 aligner,die_area_um2,3.49152e+06
 aligner,excepted_endpoints,0
 aligner,exceptions,4
-aligner,hold_slack_ns,0.050652
+aligner,hold_slack_ns,0.032686
 aligner,period_ns,7.518
-aligner,power_mw,77.3191
-aligner,setup_slack_ns,0.16215
+aligner,power_mw,57.1468
+aligner,setup_slack_ns,0.223954
 aligner,site_overhead_cycles,29
 aligner,synth_cells,35641
 aligner,timed_endpoints,31834
-aligner,wire_length_um,2.76499e+06
+aligner,wire_length_um,2.70985e+06
 aligner_narrow,bench_products,16
 aligner_narrow,bench_site_cycles,18525
-aligner_narrow,cell_area_um2,999074
+aligner_narrow,cell_area_um2,943740
 aligner_narrow,core_area_um2,3.19447e+06
 aligner_narrow,die_area_um2,3.27837e+06
 aligner_narrow,excepted_endpoints,0
 aligner_narrow,exceptions,4
-aligner_narrow,hold_slack_ns,0.050474
+aligner_narrow,hold_slack_ns,0.050301
 aligner_narrow,period_ns,7.518
-aligner_narrow,power_mw,77.5223
-aligner_narrow,setup_slack_ns,0.380855
+aligner_narrow,power_mw,58.2493
+aligner_narrow,setup_slack_ns,0.054767
 aligner_narrow,site_overhead_cycles,29
 aligner_narrow,synth_cells,35641
-aligner_narrow,timed_endpoints,31850
-aligner_narrow,wire_length_um,2.75422e+06
+aligner_narrow,timed_endpoints,31856
+aligner_narrow,wire_length_um,2.74132e+06
