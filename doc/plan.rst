@@ -591,7 +591,15 @@ delay cells again on the routed database's extraction at the slow corner,
 in its first round. The ``axil_clk`` port cells are swapped among the delay
 cells, or one is added or removed, until the two means are within 0.05 ns.
 An SRAM clock pin more than 0.1 ns from its 1.0 ns advance has its own delay
-cell swapped, added beside the pin or removed.
+cell swapped, added beside the pin or removed. Before these balances the
+same round sizes each buffer that drives register clock pins on its
+extracted load (``sg13g2_buf_2`` up to 64 fF, about 140 ps of slew at the
+typical corner against the limit of 150 ps), and gives a buffer above the
+leaves whose earliest register lies more than 0.2 ns before the mean of
+``clk`` one delay cell in front of it, chosen so that its earliest register
+comes nearest to 0.12 ns before the mean and its latest stays within 0.2 ns
+after it, since the routed wires spread the registers wider than the
+placement estimate.
 
 The own clock check holds the routed tree to these targets.
 

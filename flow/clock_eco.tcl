@@ -581,6 +581,108 @@ proc size_routed_leaves {sinks} {
     return $lines
 }
 
+# EARLY REGISTER BRANCHES
+# The tree stage balances the registers on the placement estimate. In the
+# release 1.1 build of 7d406e1 the routed spread of clk at slow was
+# 0.532 ns on the frozen outline and 0.539 ns on the narrowed one, against
+# the specification's bound of 0.5 ns: the ungated branches of the
+# register tree came out early (to 0.29 ns before the mean, about 330
+# pins more than 0.2 ns early) and the gated branches with delay cells
+# late (to 0.24 ns after it). A buffer that feeds leaves with a register
+# more than 0.2 ns before the mean of clk takes one delay cell in front of
+# it, the master chosen by trial that brings its earliest register
+# nearest to 0.12 ns before the mean without putting its latest beyond
+# 0.2 ns after it; with no such master it keeps none. Arrivals carry the
+# late derate of 5 %, so the bounds are scaled by it.
+set routed_lift_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set routed_lift_early 0.20
+set routed_lift_target 0.12
+set routed_lift_late 0.20
+
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return NULL
+}
+
+proc lift_early_branches {sinks} {
+    global routed_lift_cells routed_lift_early routed_lift_target routed_lift_late
+    set derate 1.05
+    set mean [routed_mean [dict get $sinks clk] clk slow]
+    set early [expr {$mean - $derate * $routed_lift_early}]
+    set target [expr {$mean - $derate * $routed_lift_target}]
+    set late [expr {$mean + $derate * $routed_lift_late}]
+
+    # Register pins by the buffer above their leaf.
+    set groups [dict create]
+    foreach pin [dict get $sinks clk] {
+        set leaf [clock_driver [sta::sta_to_db_pin $pin]]
+        if {$leaf eq "NULL" || [$leaf findITerm A] eq "NULL"} {
+            continue
+        }
+        set parent [clock_driver [$leaf findITerm A]]
+        if {$parent eq "NULL" || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} {
+            continue
+        }
+        dict lappend groups [$parent getName] $pin
+    }
+    set lines {}
+    set lifted 0
+    dict for {name pins} $groups {
+        set arrivals [lmap pin $pins {routed_arrival $pin clk slow}]
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        if {$earliest >= $early} {
+            continue
+        }
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        set input [sta::find_pin $name/A]
+        set location [cell_location $name]
+        set cell [insert_delay [lindex $routed_lift_cells 0] $location clock_lift clock_lift_net -load_pins $input]
+        set best ""
+        set best_error 1e9
+        set trials {}
+        foreach master $routed_lift_cells {
+            if {[master_of $cell] ne $master} {
+                swap_master $cell $master
+            }
+            set after [lmap pin $pins {routed_arrival $pin clk slow}]
+            set low [tcl::mathfunc::min {*}$after]
+            set high [tcl::mathfunc::max {*}$after]
+            lappend trials [format "%s %.3f to %.3f" $master $low $high]
+            if {$high <= $late && abs($low - $target) < $best_error} {
+                set best $master
+                set best_error [expr {abs($low - $target)}]
+            }
+        }
+        if {$best eq ""} {
+            remove_delay $cell
+            lappend lines [format "branch %s: %d pins %.3f to %.3f ns, no cell keeps them within %.3f ns (tried %s)" \
+                $name [llength $pins] $earliest $latest $late [join $trials {, }]]
+            continue
+        }
+        swap_master $cell $best
+        incr lifted
+        lappend lines [format "branch %s: %d pins %.3f to %.3f ns, %s added as %s (tried %s)" \
+            $name [llength $pins] $earliest $latest $best $cell [join $trials {, }]]
+    }
+    if {$::routed_marked} {
+        reread_extracted
+    }
+    lappend lines [format "early branches: clk mean %.3f ns, %d buffers above leaves, %d of them lifted" \
+        $mean [dict size $groups] $lifted]
+    foreach line $lines {
+        puts $line
+    }
+    return $lines
+}
+
 proc balance_routed_clocks {report spef_prefix} {
     global sram_advance routed_spef_prefix
     set start [clock milliseconds]
@@ -588,9 +690,10 @@ proc balance_routed_clocks {report spef_prefix} {
     set sinks [routed_clock_sinks]
     set before [routed_clock_figures $sinks]
     set leaf_lines [size_routed_leaves $sinks]
+    set lift_lines [lift_early_branches $sinks]
     set axil_before [axil_offset $sinks slow]
 
-    set lines [list {*}$leaf_lines {*}[balance_axil_port $sinks]]
+    set lines [list {*}$leaf_lines {*}$lift_lines {*}[balance_axil_port $sinks]]
 
     # SRAM pins in pairs share a branch buffer, so a cell that one of them
     # gains or loses moves the other. The pins are balanced again while a

@@ -326,10 +326,62 @@ is 117.4 fF, and four leaves of 64.2 to 66.2 fF went from
 ``sg13g2_buf_2`` to ``sg13g2_buf_4``. On the routed extraction it runs in
 the release 1.1 build.
 
+Trial 8: release 1.1 candidate, both outlines (sign-off and own checks)
+-----------------------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean clone of
+7d406e1, trial 7's scripts with the ECO's leaf sizing (run record Release
+1.1 candidate run). The leaf sizing resized 15 leaves on the frozen
+outline (64.4 to 76.6 fF of extracted load) and 11 on the narrowed one,
+and the clock-pin slew at typical fell to 129.3 and 130.0 ps: ``clocks``
+passed 16 of 16 on both. Sign-off passed on both revisions with both
+goals met (``power_mw`` 57.15 and 58.25, ``clock_power_mw`` 9.05 and
+9.29 mW). The own clock check failed at slow on both: ``clk`` spread
+0.532 and 0.539 ns against 0.5 ns.
+
+Diagnosis (run record Release 1.1 candidate run): the ungated branches
+of the register tree came out of routing early (earliest register 0.294 ns
+before the mean, about 330 pins more than 0.2 ns before it), the gated
+branches behind delay cells late (latest 0.239 ns after it). Trial 6 had
+read 0.391 ns at the tree stage.
+
+Fix (``flow/clock_eco.tcl``, early register branches): in ECO round 1 a
+buffer above the leaves with a register more than 0.2 ns before the mean
+takes one delay cell in front of it, chosen by trial. A first form, which
+lifted a buffer only when all its registers were early, lifted 2 of 155
+buffers on the candidate's routed frozen database and was stopped before
+its routing. The second form, run as the ECO stage on the same routed
+database (``OUT`` a scratch folder holding the candidate's
+``6_route.odb`` and its extraction, ``THREADS=8``), lifted 15 of 155
+buffers, 12 with ``sg13g2_buf_2``, two with ``sg13g2_buf_4`` and one with
+``sg13g2_dlygate4sd1_1`` (``clock_power/trial8_eco_lift.txt``). The own
+clock check on the database of its first ECO round
+(``clock_power/clocks_trial8_eco1_slow.txt`` and ``_fast.txt``):
+
+::
+
+  PASS clk slow: 7510 register clock pins, insertion delay min 1.894 mean 2.111 max 2.341 ns (limit 3.000),
+       skew 0.447 ns, bound 0.500 ns
+  PASS clk slow: 12 macro clock pins, 0.766 to 0.875 ns ahead of the registers' mean (target 0.7 to 1.3)
+  PASS axil_clk mean minus clk mean at slow: 0.021 ns; at fast: -0.008 ns
+  PASS clk fast: insertion delay min 0.847 mean 0.932 max 1.059 ns, skew 0.211 ns
+
+The spread at slow fell from 0.532 to 0.447 ns. ECO rounds of that stage,
+extracted: round 1 setup +0.224 ns slow, hold +0.020 ns slow and +0.014 ns
+fast; round 2 setup +0.228 ns, hold +0.083 and +0.044 ns, one electrical
+violation left for round 3. The lifted branches cost hold in round 1,
+which round 2's repair took back. The trial has no final database and
+no sign-off run; it was made on the frozen outline only, and the narrowed
+outline has not run the step.
+
 Where it stands
 ---------------
 
-Not yet run: a full build of trial 6's scripts on either outline, the
-narrowed revision beyond the tree stage, and any sign-off run of a release
-1.1 database, so ``clock_power_mw`` and ``power_mw`` have no sign-off
-figure yet. Every estimate above is under both goals (13 and 62 mW).
+Both goals are met at sign-off on both revisions (trial 8: 9.05 and
+9.29 mW for the clock network, 57.15 and 58.25 mW for the block). The
+clock slew at typical passes. The register spread at slow failed the own
+clock check in trial 8 on both revisions; the ECO's lift of early branches
+brought it to 0.447 ns on the frozen outline in a partial trial. Release
+1.1 waits for one clean ``make signoff`` of the commit that carries that
+step, with every own check passing, followed by ``--release`` runs and the
+extra DRC rules on its GDS.

@@ -25,18 +25,35 @@ database); `runs/` records both and the release runs.
 |---|---|
 | ![routed aligner, run K of closure](runs/closure_k/layout_small.png) | ![routed aligner_narrow, run R](runs/narrow_r/layout_small.png) |
 
-**Release 1.1 (in progress).** The clock tree is being rebuilt to cut its
-power (specification, Clocks and resets; run record Clock power): the
-tree builder's levels are replaced by levels of eight loads built by the
-flow, with no dummy loads, each buffer sized to its load, and the
-`axil_clk` and SRAM delay cells balanced again on the routed database.
-Both configurations now carry goals of `clock_power_mw` at most 13 mW and
-`power_mw` at most 62 mW. No release 1.1 database has been signed off yet:
-the latest trial's estimates are 8.85 mW for the clock network and
-56.1 mW for the block at the tree stage (trial 6), and trial 3, routed,
-9.54 and 57.28 mW on its extraction, against release 1.0's 28.8 and
-77.3 mW at sign-off. `make signoff` on this commit builds the new tree, so
-release 1.0 is built from b2f5fb6 or 1ffaace.
+**Release 1.1 (in progress, not declared).** The clock tree is rebuilt to
+cut its power (specification, Clocks and resets; run record Clock power):
+the tree builder's levels are replaced by levels of eight loads built by
+the flow, with no dummy loads, each buffer sized to its load, and the
+`axil_clk` and SRAM delay cells and the clock leaves balanced or sized
+again on the routed database. Both configurations carry goals of
+`clock_power_mw` at most 13 mW and `power_mw` at most 62 mW. The
+candidate run, a clean `make signoff THREADS=8 SIGNOFF_FLAGS=--record` of
+7d406e1 (run record Release 1.1 candidate run), gave `SIGNOFF PASS
+aligner: 29 passed` and `SIGNOFF PASS aligner_narrow: 30 passed` with
+both goals met: 57.15 and 58.25 mW for the block, 9.05 and 9.29 mW for
+the clock network, against release 1.0's 77.3 and 28.8 mW. It is not a
+release: the own clock check failed on both revisions at the slow
+corner, with a spread of `clk` over its registers of 0.532 and 0.539 ns
+against the specification's 0.5 ns, so no `--release` run was made. The
+ECO stage now lifts early register branches on the routed database; that
+step has been tried on the candidate's routed frozen database only, and
+release 1.1 waits for a clean `make signoff` that includes it.
+`runs/signoff.csv` holds the candidate's figures, written by that run's
+`--record`. Release 1.0 is built from b2f5fb6 or 1ffaace.
+
+| release 1.1 candidate (7d406e1, not released) | `aligner` | `aligner_narrow` | release 1.0 (runs K and R) | source |
+|---|---|---|---|---|
+| `power_mw`, goal at most 62 mW | 57.15 mW | 58.25 mW | 77.32 and 77.52 mW | sign-off `goals` |
+| `clock_power_mw`, goal at most 13 mW | 9.05 mW | 9.29 mW | 28.78 and 28.70 mW | sign-off `goals` |
+| setup, slow / hold, fast | +0.224 / +0.033 ns | +0.055 / +0.050 ns | +0.162 / +0.051 and +0.381 / +0.050 ns | sign-off `slack` |
+| clock-pin slew at typical | 129.3 ps | 130.0 ps | within 150 ps | sign-off `clocks` |
+| `clk` spread at slow, bound 0.5 ns | 0.532 ns (miss) | 0.539 ns (miss) | 0.427 and 0.463 ns | own clock check |
+| `clk` insertion, slow / fast | 2.343 / 1.055 ns | 2.501 / 1.113 ns | 2.332 / 1.080 and 2.441 / 1.149 ns | own clock check |
 
 ## Targets and results
 
@@ -171,10 +188,18 @@ Open, and weaknesses:
 * In run R the ECO's first round estimated +0.438 ns of setup before
   routing and read -0.195 ns once routed; its second round closed it. A
   round's estimate before routing is not a sign-off figure.
-* Not run: the kit's extra DRC rules and density rules (sign-off leaves
-  them out at this size, `decks.extra_rules = false`), and the stricter
-  antenna deck, which was started on run K's GDS and stopped at its
-  two-hour limit in rule Ant.i without a result.
+* The kit's extra DRC rules, which sign-off leaves out at this size
+  (`decks.extra_rules = false`), ran once on each revision's GDS of the
+  release 1.1 candidate (the commands of `make drc-extra`): 862 rules, 0 markers on both.
+  They have not run on a released GDS.
+* Not run: the density rules, and the stricter antenna deck, which was
+  started on run K's GDS and stopped at its two-hour limit in rule Ant.i
+  without a result.
+* Release 1.1 candidate (7d406e1): the own clock check failed at slow on
+  both revisions, `clk` spread 0.532 and 0.539 ns against 0.5 ns; the
+  narrowed revision's setup slack fell to +0.055 ns (from +0.381 ns in
+  release 1.0), not yet diagnosed; hold at fast on the frozen revision is
+  +0.033 ns.
 
 ## Tools
 
