@@ -368,11 +368,17 @@ clock check on the database of its first ECO round
 
 The spread at slow fell from 0.532 to 0.447 ns. ECO rounds of that stage,
 extracted: round 1 setup +0.224 ns slow, hold +0.020 ns slow and +0.014 ns
-fast; round 2 setup +0.228 ns, hold +0.083 and +0.044 ns, one electrical
-violation left for round 3. The lifted branches cost hold in round 1,
-which round 2's repair took back. The trial has no final database and
-no sign-off run; it was made on the frozen outline only, and the narrowed
-outline has not run the step.
+fast; round 2 setup +0.228 ns, hold +0.083 and +0.044 ns; round 3 setup
++0.228 ns, hold +0.115 ns slow and +0.048 ns fast
+(``clock_power/trial8_eco.rpt``). The lifted branches cost hold in round
+1, which round 2's repair took back. On the database of round 3 the own
+clock check at slow read a spread of 0.444 ns
+(``clock_power/clocks_trial8_eco3_slow.txt``). The stage's last report
+lists one net over the fanout of 8, ``ctree_clk_h3_196/X`` with 9 loads:
+seven tree buffers, a lift cell and two antenna diodes, which sign-off's
+fanout limit leaves aside; the same net had one diode before the ECO.
+The trial has no final database and no sign-off run; it was made on the
+frozen outline only, and the narrowed outline has not run the step.
 
 Where it stands
 ---------------
