@@ -375,7 +375,7 @@ fast; round 2 setup +0.228 ns, hold +0.083 and +0.044 ns; round 3 setup
 clock check at slow read a spread of 0.444 ns
 (``clock_power/clocks_trial8_eco3_slow.txt``). The stage's last report
 lists one net over the fanout of 8, ``ctree_clk_h3_196/X`` with 9 loads:
-seven tree buffers, a lift cell and two antenna diodes, which sign-off's
+six tree buffers, a lift cell and two antenna diodes, which sign-off's
 fanout limit leaves aside; the same net had one diode before the ECO.
 The trial has no final database and no sign-off run; it was made on the
 frozen outline only, and the narrowed outline has not run the step.
