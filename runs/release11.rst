@@ -155,8 +155,15 @@ the clock tree buffers take 8.83 mW on the frozen revision (1,445 cells:
 8.96 mW on the narrowed one; neither revision has a dummy load.
 
 The narrowed revision's setup slack fell from +0.381 to +0.055 ns. Its
-worst paths are in ``release11/aligner_narrow/paths/``; it was not
-diagnosed further in this session.
+worst path (``release11/aligner_narrow/paths/func_slow_setup_worst.txt``;
+the other path files hold the first path of each report, which sorts by
+group) runs from ``u_match_ctrl.pass_row[1]`` to ``tpl_rd_addr[1]``
+through three ``sg13g2_buf_1`` placement buffers that drive 133 to 222 fF
+of wire each (1.08 ns for the largest alone); the clocks help it (launch
+2.344 ns, capture 2.153 ns after the edge at slow with the SDC's
+derate). The repair left these buffers at their smallest size because
+the path met its margin. It is a weakness, not a miss, and was read
+from the report only: no fix has been tried.
 
 Extra DRC rules
 ---------------
