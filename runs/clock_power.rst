@@ -377,8 +377,15 @@ clock check at slow read a spread of 0.444 ns
 lists one net over the fanout of 8, ``ctree_clk_h3_196/X`` with 9 loads:
 six tree buffers, a lift cell and two antenna diodes, which sign-off's
 fanout limit leaves aside; the same net had one diode before the ECO.
-The trial has no final database and no sign-off run; it was made on the
-frozen outline only, and the narrowed outline has not run the step.
+The same stage on the candidate's routed narrowed database lifted 14 of
+168 buffers (``clock_power/trial8_narrow_eco_lift.txt``); after its first
+round, extracted, setup read +0.058 ns at slow and hold +0.050 ns slow and
++0.017 ns fast, and the own clock check at slow read a spread of 0.481 ns
+(``clock_power/clocks_trial8_narrow_eco1_slow.txt``, from 0.539 ns),
+latest register 2.500 ns, mean 2.250 ns. That leaves 19 ps of the bound:
+on the narrowed outline the late side, the gated branches behind delay
+cells at 0.25 ns after the mean, now sets the spread, and the step does
+nothing for it. Neither trial has a final database or a sign-off run.
 
 Where it stands
 ---------------
@@ -387,7 +394,8 @@ Both goals are met at sign-off on both revisions (trial 8: 9.05 and
 9.29 mW for the clock network, 57.15 and 58.25 mW for the block). The
 clock slew at typical passes. The register spread at slow failed the own
 clock check in trial 8 on both revisions; the ECO's lift of early branches
-brought it to 0.447 ns on the frozen outline in a partial trial. Release
+brought it to 0.447 ns on the frozen outline and 0.481 ns on the narrowed
+one in partial trials, the latter with 19 ps to spare. Release
 1.1 waits for one clean ``make signoff`` of the commit that carries that
 step, with every own check passing, followed by ``--release`` runs and the
 extra DRC rules on its GDS.

@@ -40,9 +40,11 @@ the clock network, against release 1.0's 77.3 and 28.8 mW. It is not a
 release: the own clock check failed on both revisions at the slow
 corner, with a spread of `clk` over its registers of 0.532 and 0.539 ns
 against the specification's 0.5 ns, so no `--release` run was made. The
-ECO stage now lifts early register branches on the routed database; that
-step has been tried on the candidate's routed frozen database only, and
-release 1.1 waits for a clean `make signoff` that includes it.
+ECO stage now lifts early register branches on the routed database; run
+as the ECO stage on the candidate's routed databases it brought the
+spread to 0.447 ns (frozen) and 0.481 ns (narrowed, 19 ps inside the
+bound), and release 1.1 waits for a clean `make signoff` that includes
+it.
 `runs/signoff.csv` holds the candidate's figures, written by that run's
 `--record`. Release 1.0 is built from b2f5fb6 or 1ffaace.
 
