@@ -385,7 +385,11 @@ round, extracted, setup read +0.058 ns at slow and hold +0.050 ns slow and
 latest register 2.500 ns, mean 2.250 ns. That leaves 19 ps of the bound:
 on the narrowed outline the late side, the gated branches behind delay
 cells at 0.25 ns after the mean, now sets the spread, and the step does
-nothing for it. Neither trial has a final database or a sign-off run.
+nothing for it. Its round 3, extracted, read setup +0.053 ns at slow and
+hold +0.067 ns slow and +0.050 ns fast (``clock_power/trial8_narrow_eco.rpt``);
+the report's one net over the fanout of 8, ``fanout30765/X`` with 15
+loads, has eight antenna diodes among them, which sign-off's limit leaves
+aside. Neither trial has a final database or a sign-off run.
 
 Where it stands
 ---------------
