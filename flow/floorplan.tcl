@@ -118,8 +118,11 @@ set die_height [expr {ceil($die_height / $row_height) * $row_height}]
 puts [format "the sizing rule gives %.2f x %.2f um; the frozen outline is kept" $die_width $die_height]
 set die_width 2685.12
 set die_height 1300.32
-set notch_width [expr {round(0.30 * $die_width / $site_width) * $site_width}]
-set notch_height [expr {round(0.35 * $die_height / $row_height) * $row_height}]
+# The notch is the stage-correction block's share, 0.30 of the width by
+# 0.35 of the height, rounded up to whole sites and rows so that the L
+# leaves the whole share free.
+set notch_width [expr {int(ceil(0.30 * $die_width / $site_width - 1e-9)) * $site_width}]
+set notch_height [expr {int(ceil(0.35 * $die_height / $row_height - 1e-9)) * $row_height}]
 set notch_x [expr {$die_width - $notch_width}]
 set notch_y [expr {$die_height - $notch_height}]
 puts [format "die %.2f x %.2f um, notch %.2f x %.2f um from (%.2f, %.2f)" \

@@ -1,7 +1,7 @@
 # The die starts 21 rows north of the frozen one and keeps the frozen notch,
-# which is now 0.372 of the height.
+# which is now 0.375 of the height.
 set notch_share {}
-set notch_corner {1879.68 846.72}
+set notch_corner {1879.20 842.94}
 set south_edge 79.38
 
 # The window bounds the same area of cells and macros as the frozen 45 to
