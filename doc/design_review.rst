@@ -101,7 +101,8 @@ that shows the case.
      - high
      - Each tile start carries a 3-bit site tag. Tiles pair by tag, an
        older tile is dropped, a dead tag's late tile is dropped, and a
-       record goes out once for each tag.
+       record goes out once for each tag. Pairing holds within the window
+       that the specification, section Buffers and framing, gives.
      - bench run ``test=framing_pairing``
    * - 11
      - An error record can overtake the record of an earlier site. Pair
@@ -109,9 +110,11 @@ that shows the case.
        thousands of cycles before N's, so the neighbour applies N's offsets
        to N + 1.
      - high
-     - Records leave in site order. The error record waits in a one-entry
-       queue behind every older site, both streams stall while it is full,
-       and every record carries its site tag.
+     - Records leave in site order, with the one exception that the
+       specification, section Buffers and framing, gives (a late tile
+       dropped after its partner stream has moved on). The error record
+       waits in a one-entry queue behind every older site, both streams
+       stall while it is full, and every record carries its site tag.
      - bench runs ``test=framing_cam`` and ``test=framing_ren`` (error
        records behind a matching site)
    * - 12

@@ -185,19 +185,24 @@ pairing of tiles by tag are specified in the plan (Chonburi-ALN
 specification, section Buffers and framing).
 
 The aligner sends one record for every site, either a result or a tile error,
-in the order of the sites. The record layout is in the specification, section
-Peak and record. ``m_res_tvalid`` stays high until the record is taken, and
-the record does not change meanwhile. A record is loaded only into an empty
-output register, so ``m_res_tvalid`` is low for at least one cycle between two
-records, and ``m_res_tready`` reaches no record bit.
+within the limits that the plan gives (Chonburi-ALN specification, section
+Buffers and framing). Records leave in site order, except that a tile that
+arrives after its partner stream has moved past its site gets its error record
+when it is dropped. A site whose tile start is lost in one stream is answered
+when that stream's next tile start arrives. The record layout is in the
+specification, section Peak and record. ``m_res_tvalid`` stays high until the
+record is taken, and the record does not change meanwhile. A record is loaded
+only into an empty output register, so ``m_res_tvalid`` is low for at least
+one cycle between two records, and ``m_res_tready`` reaches no record bit.
 
 Either input stream may be stalled by us at any time. A unit that has ended
 its tile waits with ``tready`` low for its partner and a free buffer.
-``tready`` comes from a flip-flop and falls one cycle after the unit stops,
-so up to two pixels can be taken after the stall begins. They are held in
-the unit's input and skid registers and are processed once it goes on. Both
-tiles may end in the same cycle, and the pair then completes as if they had
-ended in either order.
+``tready`` comes from a flip-flop and falls one cycle after the unit stops, so
+up to two pixels can be taken after the stall begins. They are held in the
+unit's input and skid registers and are processed once it goes on. A unit
+takes one pixel a cycle within a tile. After the last pixel of a tile it stops
+for eight cycles while its last writes finish. Both tiles may end in the same
+cycle, and the pair then completes as if they had ended in either order.
 
 Registers
 ---------
@@ -223,7 +228,7 @@ whole register. There is no protection input.
    * - 0x004
      - ``CONFIG``
      - RO
-     - P
+     - 0x1100 + P
      - bits 7:0 ``PRODUCTS``, bits 15:8 the lag window (17)
    * - 0x008
      - ``CONTROL``
@@ -242,7 +247,7 @@ whole register. There is no protection input.
      - ``SITE_COUNT``
      - RO
      - 0
-     - bits 15:0 records sent since ``rst_n``, error records included,
+     - bits 15:0 records taken since ``rst_n``, error records included,
        modulo 2^16
    * - 0x040 + 4 d
      - ``WEIGHT0`` to ``WEIGHT8``
@@ -337,6 +342,7 @@ Where requests meet
      - the record of the older site leaves first
 
 The framing flags follow their events by at most three ``axil_clk`` cycles.
+A framing event happens when the unit processes the pixel.
 ``COMMIT_PENDING`` falls at most two ``axil_clk`` cycles after the site start
 that loads the committed table. ``SITE_COUNT`` follows a record by at most two
 ``axil_clk`` cycles. Within those bounds the order is free.

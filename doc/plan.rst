@@ -299,7 +299,7 @@ fraction is 0 and the edge flag of the record is set. The same holds for dy.
    * - tuser 0
      - edge flag, the best lag lies on the window edge on either axis
    * - tuser 1
-     - tile error flag, tdata is zero
+     - tile error flag, tdata and tuser 0 are zero
    * - tuser 4:2
      - site tag of the pair
 
@@ -333,7 +333,8 @@ each row ends with ``tlast`` on its last pixel. The tile-start pixel also
 carries a 3-bit site tag. The upstream numbers its sites and gives the
 camera and the rendered tile of one site the same tag. Tiles pair by tag,
 not by order, so that a lost tile start or a reset of the core cannot pair
-the tiles of two different sites. The rules, for each stream:
+the tiles of two different sites within the window given below. The rules,
+for each stream:
 
 * A pixel that arrives while the unit waits for a tile start and that has no
   tile start is dropped, and the stream's framing error flag is set.
@@ -360,23 +361,38 @@ still checked, and an error in it sets the stream's framing flag but sends no
 record, and a framing error ends the discarding, so the unit then waits for a
 tile start. After its own framing error a unit waits for a tile start at once,
 so the rest of that tile arrives as stray pixels. A tile start whose pixel
-also carries ``tlast`` is a framing error of that tile. At a tile start the
-dead tag is checked before the tags of the two units are compared.
-
-Two limits follow from these rules. Only the latest dead tag is kept, so when
-a second pair dies before the late tile of an earlier dead pair arrives, that
-tile is dropped as an older tile and its tag gets a second error record. A
-site whose two tile starts are both lost gets no record at all, and the gap
-shows only in the tags of the records.
+also carries ``tlast`` is a framing error of that tile. Such a tile starts
+and is compared like any other, and then ends with its framing error. At a
+tile start the dead tag is checked before the tags of the two units are
+compared.
 
 A unit that has finished its tile holds ``tready`` low until the other unit
 has finished its own and a buffer is free.
 
-Records leave in site order. An error record can only belong to the filling
-buffer, which is younger than every full or matching buffer, so
-``store_ctrl`` holds it in a one-entry queue until every older site has sent
-its record and then sends it. While the queue is full both streams hold
-``tready`` low.
+Four limits follow from these rules.
+
+* Only the latest dead tag is kept, so when a second pair dies before the
+  late tile of an earlier dead pair arrives, that tile is dropped as an older
+  tile and its tag gets a second error record.
+* A site whose two tile starts are both lost gets no record at all, and the
+  gap shows only in the tags of the records.
+* Pairing by tag holds while the camera stream is at most three sites ahead
+  of the render stream and the render stream at most four ahead of the camera
+  stream. A stream runs ahead when it loses tile starts while the other unit
+  holds a tile, or when its tiles fail while the other stream waits. A wider
+  drift pairs the tiles of two different sites until ``rst_n``. No design on
+  these ports can tell a camera stream four sites ahead from a render stream
+  four sites behind.
+* A site whose tile start is lost in one stream is answered when that
+  stream's next tile start arrives. Until then the other unit holds the
+  site's tile with ``tready`` low, as there is no time-out.
+
+Records leave in site order, except that a tile that arrives after its partner
+stream has moved past its site gets its error record when it is dropped. An
+error record can only belong to the filling buffer, which is younger than
+every full or matching buffer, so ``store_ctrl`` holds it in a one-entry queue
+until every older site has sent its record and then sends it. While the queue
+is full both streams hold ``tready`` low.
 
 Site timing
 -----------
@@ -643,7 +659,9 @@ alone makes no event.
 The weight table has three copies. The nine weight registers are the staging
 table. Writing the commit bit copies it into the live table in one
 ``axil_clk`` cycle. Each site start copies the live table into the shadow
-table in the ``clk`` domain, which the lanes read. Every table carries a
+table in the ``clk`` domain, which the lanes read. A site starts when the
+matcher takes the oldest full buffer, after the previous site's neighbour
+reads. Every table carries a
 2-bit tag. Tag 0 marks the default table. A commit gives the live table the
 lowest tag from 1 to 3 that differs from both the live and the shadow tag,
 and the shadow copies the tag with the table. The commit is pending while the
