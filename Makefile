@@ -146,12 +146,19 @@ check-floorplan: $(OUT)/4_place.odb
 	ODB=$(OUT)/4_place.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # The check must reject a placed database whose score macro was moved into
-# the notch, and name that macro.
+# the notch, and name that macro. It must also reject one whose notch is a
+# site narrower and a row lower than the share rounded up, and name the
+# notch alone.
 check-floorplan-bad: $(OUT)/4_place.odb
 	@mkdir -p $(OUT)/tests
 	BAD_ODB=$(OUT)/tests/macro_in_notch.odb $(OPENROAD) tests/cases/macro_in_notch.tcl > $(LOGS)/macro_in_notch.log 2>&1
 	! ODB=$(OUT)/tests/macro_in_notch.odb $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1
 	grep -E '^FAIL.*u_score_odd.*notch' $(LOGS)/check_floorplan_bad.log
+	BAD_ODB=$(OUT)/tests/notch_rounded_down.odb $(OPENROAD) tests/cases/notch_rounded_down.tcl > $(LOGS)/notch_rounded_down.log 2>&1
+	! ODB=$(OUT)/tests/notch_rounded_down.odb $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_notch_bad.log 2>&1
+	grep '^FAIL' $(LOGS)/check_floorplan_notch_bad.log
+	grep -q '^FAIL notch: north-east yes, 805.44 x 453.60 um from (1879.68, 846.72), ' $(LOGS)/check_floorplan_notch_bad.log
+	grep -q '^FAIL: 1 floorplan item' $(LOGS)/check_floorplan_notch_bad.log
 
 early: $(OUT)/4_place.odb
 	signoff run signoff/aligner.toml --early $(OUT)/4_place.odb

@@ -67,18 +67,29 @@ if {!$is_l} {
 }
 lassign [lindex $inner 0] notch_x notch_y
 set north_east [expr {[lsearch -exact $vertices [list $notch_x $die_uy]] >= 0 && [lsearch -exact $vertices [list $die_ux $notch_y]] >= 0}]
-set notch_width_share [expr {($die_ux - $notch_x) / double($width)}]
-set notch_height_share [expr {($die_uy - $notch_y) / double($height)}]
 if {$notch_corner ne ""} {
     lassign $notch_corner corner_x corner_y
     verdict notch [expr {$north_east && $notch_x == round($corner_x * $dbu) && $notch_y == round($corner_y * $dbu)}] \
         [format "north-east %s, inner corner at (%s, %s), expected (%.2f, %.2f)" \
             [expr {$north_east ? "yes" : "no"}] [um $notch_x] [um $notch_y] $corner_x $corner_y]
 } else {
+    # The notch must leave the neighbour's whole share free, and may exceed
+    # it by at most one site in width and one row in height, as rounding
+    # the share up to whole sites and rows does.
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
     lassign $notch_share width_share height_share
-    verdict notch [expr {$north_east && abs($notch_width_share - $width_share) < 0.005 && abs($notch_height_share - $height_share) < 0.005}] \
-        [format "north-east %s, %.3f of the width by %.3f of the height from (%s, %s)" \
-            [expr {$north_east ? "yes" : "no"}] $notch_width_share $notch_height_share [um $notch_x] [um $notch_y]]
+    set share_width [expr {$width_share * $width}]
+    set share_height [expr {$height_share * $height}]
+    set notch_width [expr {$die_ux - $notch_x}]
+    set notch_height [expr {$die_uy - $notch_y}]
+    verdict notch [expr {$north_east && $notch_width >= $share_width && $notch_width <= $share_width + $site_width
+            && $notch_height >= $share_height && $notch_height <= $share_height + $row_height}] \
+        [format "north-east %s, %s x %s um from (%s, %s), share %.3f x %.3f um, allowed up to %.3f x %.3f um" \
+            [expr {$north_east ? "yes" : "no"}] [um $notch_width] [um $notch_height] [um $notch_x] [um $notch_y] \
+            [expr {$share_width / $dbu}] [expr {$share_height / $dbu}] \
+            [expr {($share_width + $site_width) / $dbu}] [expr {($share_height + $row_height) / $dbu}]]
 }
 verdict south_edge [expr {$die_ly == round($south_edge * $dbu)}] \
     [format "die starts at y %s um, expected %.2f um" [um $die_ly] $south_edge]
