@@ -731,16 +731,18 @@ Floorplan
 ---------
 
 The die is the six-vertex L polygon. The north-east notch, 30 % of the width
-by 35 % of the height, belongs to the stage-correction block, so it lies
-outside our die, and the result pins lie on its inner edges. The outline is
+by 35 % of the height rounded up to whole sites and rows, belongs to the
+stage-correction block, so it lies outside our die, and the result pins lie
+on its inner edges. The outline is
 sized so that cells and macros fill 50 % of the L. The macros' pins lie on one
 long edge, on Metal2, and the macros block Metal1 to Metal4, so every macro
 row faces its pin edge to the logic that it serves, and no macro is rotated.
 
 The outline was frozen with the RTL. The die is 2,685.12 by 1,300.32 um with
-the vertices (0, 0), (2,685.12, 0), (2,685.12, 846.72), (1,879.68, 846.72),
-(1,879.68, 1,300.32) and (0, 1,300.32). The L covers 3,126,168 um2 and its
-bounding box 3,491,515 um2. The specification's limit on the bounding box
+the vertices (0, 0), (2,685.12, 0), (2,685.12, 842.94), (1,879.20, 842.94),
+(1,879.20, 1,300.32) and (0, 1,300.32). The notch is 805.92 um (1,679 sites)
+by 457.38 um (121 rows), against a share of 805.536 by 455.112 um. The L
+covers 3,122,904 um2 and its bounding box 3,491,515 um2. The specification's limit on the bounding box
 (``die_area_um2``) is 3,491,516 um2, so the outline can no longer grow.
 
 .. list-table::
@@ -796,11 +798,11 @@ For the next stepping the frame-store controller takes 6 % of the frozen
 height along the south edge, 78.02 um, which we round up to 21 rows. The
 die and the core of ``aligner_narrow`` therefore start at y0 = 79.38 um and
 keep the frozen frame, north edge and notch. Its L is (0, y0), (2,685.12, y0),
-(2,685.12, 846.72), (1,879.68, 846.72), (1,879.68, 1,300.32), (0, 1,300.32),
-2,913,021 um2, and its bounding box 2,685.12 by 1,220.94 um, 3,278,369 um2,
+(2,685.12, 842.94), (1,879.20, 842.94), (1,879.20, 1,300.32), (0, 1,300.32),
+2,909,759 um2, and its bounding box 2,685.12 by 1,220.94 um, 3,278,370 um2,
 under the specification's limit of 3,282,024 um2. Because y0 is 21 rows of
 3.78 um and 189 tracks of 0.42 um, every row, Metal1 to Metal5 track and
-macro edge north of it stays on the frozen grid. The notch is now 0.372 of
+macro edge north of it stays on the frozen grid. The notch is now 0.375 of
 the height.
 
 The revision reuses the frozen revision's final database. Nothing is
@@ -820,18 +822,18 @@ trees, repair buffers and routes are made anew on the new floorplan.
      - 11.34 to 130.12
      - 90.72 to 209.50
    * - array band between the halos
-     - 150.12 to 645.28, 130 rows, 1.31 mm2
-     - 229.50 to 645.28, 109 rows, 1.10 mm2
+     - 150.12 to 641.50, 129 rows, 1.30 mm2
+     - 229.50 to 641.50, 108 rows, 1.09 mm2
    * - strip 1 (``u_store1``)
-     - 665.28 to 784.06
+     - 661.50 to 780.28
      - unchanged
    * - north band
-     - 784.06 to 1,149.12
+     - 780.28 to 1,149.12
      - unchanged
 
 * Strip 0 stays on the core's south edge and moves north by y0. Strip 1,
   the score pair and the north band keep their places, so the notch
-  clearance (62.66 um) and the north band (365.06 um) are unchanged and the
+  clearance (62.66 um) and the north band (368.84 um) are unchanged and the
   whole loss of 21 rows falls on the array band.
 * Channels. The strips keep their x positions, so the 60 um channels between
   macro pairs, the 100 um gap from 1,262.72 to 1,362.72 um and the 60 um east
@@ -850,12 +852,13 @@ trees, repair buffers and routes are made anew on the new floorplan.
   edge) and are 79 um shorter, so the chip's feed rows at y = 100 + 200 k um
   still cross every strap. The Metal5 straps over each SRAM move with
   strip 0.
-* Utilization. The placed cells and macros take 1.660 mm2 of the
-  2.913 mm2 L, 57.0 % (52.8 % frozen), and 60.4 % once routed with the
-  tree, repair and hold buffers and the diodes (run R of the narrowed
-  revision, against 56.2 % routed on the frozen outline in run K). The floorplan check keeps the area
-  bounds of the frozen window, 45 to 56 % of 3.126 mm2 or 1.407 to
-  1.751 mm2, which is 48.3 to 60.1 % of the narrowed L.
+* Utilization. In run R, on the notch rounded down, the placed cells and
+  macros took 1.660 mm2 of the 2.913 mm2 L, 57.0 % (52.8 % frozen), and
+  60.4 % once routed with the tree, repair and hold buffers and the diodes,
+  against 56.2 % routed on the frozen outline in run K. The floorplan check
+  keeps the area bounds of the frozen window, 45 to 56 % of the 3.123 mm2
+  frozen L or 1.405 to 1.749 mm2, which is 48.3 to 60.1 % of the 2.910 mm2
+  narrowed L.
 * Density. At the frozen density of 0.75 the placer pushed 328 of the
   camera unit's 2,185 named cells through the first strip 1 channel into
   the north band. A partial blockage over the 150 um above strip 1's west
@@ -865,10 +868,10 @@ trees, repair buffers and routes are made anew on the new floorplan.
 .. figure:: ../runs/narrow_r/layout.png
    :width: 100%
 
-   ``aligner_narrow`` routed, run R (run record Narrowed revision on the
-   frozen netlist): strip 0 on the new south edge, the array band of 109
-   rows between the strips, strip 1, the north band and the score pair
-   unchanged, and the notch free.
+   ``aligner_narrow`` routed, run R, on the notch rounded down (run record
+   Narrowed revision on the frozen netlist): strip 0 on the new south edge,
+   the array band of 109 rows between the strips, strip 1, the north band
+   and the score pair unchanged, and the notch free.
 
 Sizes and margins
 -----------------

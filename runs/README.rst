@@ -3,8 +3,10 @@ Runs
 
 One row for each run that decided something. WNS and TNS are setup at the
 slow corner, hold is the worst hold slack at the fast corner. Each run has
-its record beside this file. The RTL was frozen at 3313b98 and changed once since, at the result port (ae7c640), with the outline
-that ``first_pass.rst`` states.
+its record beside this file. The RTL was frozen at 3313b98 and changed
+once since, at the result port (ae7c640). The outline is the one that
+``first_pass.rst`` states up to 7d9c324; from 9b4edd3 its notch is rounded
+up to whole sites and rows (``notch.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +251,13 @@ that ``first_pass.rst`` states.
      - 0 (main and extra rules, frozen), 0 antenna
      - 57.15 and 58.25 mW, clock 9.05 and 9.29 mW
      - release11.rst
+   * - notch rounded up, run S: make signoff THREADS=8 SIGNOFF_FLAGS=--record, frozen sign-off beside it
+     - 9b4edd3
+     - frozen: sign-off and own checks (clock check missed at slow); narrowed: in the tree stage at landing
+     - +0.035 (frozen)
+     - 0
+     - +0.037 (frozen)
+     - 0
+     - 0 (main rules), 0 antenna
+     - 3.123 mm2 L, 54.0 % routed; 57.14 mW, clock 9.15 mW
+     - notch.rst

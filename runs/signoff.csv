@@ -1,19 +1,19 @@
 name,figure,value
 aligner,bench_products,16
 aligner,bench_site_cycles,18525
-aligner,cell_area_um2,931175
+aligner,cell_area_um2,928512
 aligner,core_area_um2,3.40609e+06
 aligner,die_area_um2,3.49152e+06
 aligner,excepted_endpoints,0
 aligner,exceptions,4
-aligner,hold_slack_ns,0.032686
+aligner,hold_slack_ns,0.037226
 aligner,period_ns,7.518
-aligner,power_mw,57.1468
-aligner,setup_slack_ns,0.223954
+aligner,power_mw,57.1402
+aligner,setup_slack_ns,0.035429
 aligner,site_overhead_cycles,29
 aligner,synth_cells,35641
-aligner,timed_endpoints,31834
-aligner,wire_length_um,2.70985e+06
+aligner,timed_endpoints,31836
+aligner,wire_length_um,2.7113e+06
 aligner_narrow,bench_products,16
 aligner_narrow,bench_site_cycles,18525
 aligner_narrow,cell_area_um2,943740

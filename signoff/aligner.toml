@@ -2,8 +2,7 @@ include = ["signoff/aligner.limits.toml", "signoff/aligner.sources.toml"]
 design = "design.json"
 
 # The database that make builds here is the frozen netlist of the
-# narrowed revision: signed off in run K of closure, built by 6a88466 and
-# signed off at ccdc0b6.
+# narrowed revision. Its last sign-off is run S's, on the build of 9b4edd3.
 [files]
 synth = "build/aligner/1_synth.v"
 odb = "build/aligner/6_final.odb"

@@ -25,8 +25,8 @@ figure = "power_mw"
 max = 62
 
 # The start is the frozen netlist: the frozen revision's final database,
-# signed off in run K of closure, built by 6a88466 and signed off at
-# ccdc0b6. Clock trees, repair buffers, diodes and routes are made anew,
+# as make builds it (signed off last in run S, on the build of 9b4edd3).
+# Clock trees, repair buffers, diodes and routes are made anew,
 # which [frozen] logic allows. Only the south pins move, to the new south edge
 # at y = 79.38 um, each keeping its x, layer, shape and order.
 [frozen]

@@ -12,84 +12,81 @@ outline, delivered in two revisions: `aligner`, the frozen outline, and
 whose south edge lies 79.38 um further north for the next stepping's
 frame-store controller.
 
-**Release 1.0** is commit b2f5fb6, the commit that first carries this
-paragraph, and it is **signed off on both revisions**: `signoff run
---release` gave `SIGNOFF PASS aligner` and `SIGNOFF PASS aligner_narrow`,
-reading the files of 6a0b17d with run R's rows of `runs/signoff.csv`,
-which the release commit adds beside records and documents only; every own
-check passes on both. The frozen revision is run K of closure (built at
-6a88466), the narrowed revision run R (built at 6a0b17d from run K's final
-database); `runs/` records both and the release runs.
+**Current build, run S.** The notch is the stage-correction block's share
+rounded up to whole sites and rows (RTL freeze and outline, below). Every
+earlier layout, release 1.0's too, rounded it to the nearest, which left
+the L 1.512 um inside that share along the notch's south edge (run record
+Notch rounded up, run S). Run S laid the frozen revision out again from a
+clean clone of 9b4edd3, and `signoff run signoff/aligner.toml -j 6
+--record` on that build gave `SIGNOFF PASS aligner: 29 passed`, with
+release 1.1's power goals met. Two items are open and stand in
+`signoff/pending`: the own clock check misses at the slow corner (`clk`
+spread 0.553 ns against the specification's 0.5 ns), and the narrowed
+revision, whose build was still in its clock tree stage when this landing
+was made, has no layout and no sign-off on the current outline.
 
-| `aligner` (run K) | `aligner_narrow` (run R) |
+| `aligner`, run S | `aligner_narrow`, run R (release 1.0, notch rounded down) |
 |---|---|
-| ![routed aligner, run K of closure](runs/closure_k/layout_small.png) | ![routed aligner_narrow, run R](runs/narrow_r/layout_small.png) |
+| ![routed aligner, run S](runs/notch/aligner/layout.png) | ![routed aligner_narrow, run R](runs/narrow_r/layout_small.png) |
 
-**Release 1.1 (in progress, not declared).** The clock tree is rebuilt to
-cut its power (specification, Clocks and resets; run record Clock power):
-the tree builder's levels are replaced by levels of eight loads built by
-the flow, with no dummy loads, each buffer sized to its load, and the
-`axil_clk` and SRAM delay cells and the clock leaves balanced or sized
-again on the routed database. Both configurations carry goals of
-`clock_power_mw` at most 13 mW and `power_mw` at most 62 mW. The
-candidate run, a clean `make signoff THREADS=8 SIGNOFF_FLAGS=--record` of
-7d406e1 (run record Release 1.1 candidate run), gave `SIGNOFF PASS
-aligner: 29 passed` and `SIGNOFF PASS aligner_narrow: 30 passed` with
-both goals met: 57.15 and 58.25 mW for the block, 9.05 and 9.29 mW for
-the clock network, against release 1.0's 77.3 and 28.8 mW. It is not a
-release: the own clock check failed on both revisions at the slow
-corner, with a spread of `clk` over its registers of 0.532 and 0.539 ns
-against the specification's 0.5 ns, so no `--release` run was made. The
-ECO stage now lifts early register branches on the routed database; run
-as the ECO stage on the candidate's routed databases it brought the
-spread to 0.447 ns (frozen) and 0.481 ns (narrowed, 19 ps inside the
-bound), and release 1.1 waits for a clean `make signoff` that includes
-it.
-`runs/signoff.csv` holds the candidate's figures, written by that run's
-`--record`. Release 1.0 is built from b2f5fb6 or 1ffaace.
+**Release 1.0** is commit b2f5fb6, and it is signed off on both revisions
+with the notch rounded down: `signoff run --release` gave `SIGNOFF PASS
+aligner` and `SIGNOFF PASS aligner_narrow`, reading the files of 6a0b17d
+with run R's rows of `runs/signoff.csv`; every own check passed on both.
+The frozen revision is run K of closure (built at 6a88466), the narrowed
+revision run R (built at 6a0b17d from run K's final database). Its layouts
+overlap a stage-correction block drawn to its share by that 1.512 um strip,
+and its result pins on the notch's south edge lie inside that block.
+Release 1.0 is built from b2f5fb6 or 1ffaace.
 
-| release 1.1 candidate (7d406e1, not released) | `aligner` | `aligner_narrow` | release 1.0 (runs K and R) | source |
-|---|---|---|---|---|
-| `power_mw`, goal at most 62 mW | 57.15 mW | 58.25 mW | 77.32 and 77.52 mW | sign-off `goals` |
-| `clock_power_mw`, goal at most 13 mW | 9.05 mW | 9.29 mW | 28.78 and 28.70 mW | sign-off `goals` |
-| setup, slow / hold, fast | +0.224 / +0.033 ns | +0.055 / +0.050 ns | +0.162 / +0.051 and +0.381 / +0.050 ns | sign-off `slack` |
-| clock-pin slew at typical | 129.3 ps | 130.0 ps | within 150 ps | sign-off `clocks` |
-| `clk` spread at slow, bound 0.5 ns | 0.532 ns (miss) | 0.539 ns (miss) | 0.427 and 0.463 ns | own clock check |
-| `clk` insertion, slow / fast | 2.343 / 1.055 ns | 2.501 / 1.113 ns | 2.332 / 1.080 and 2.441 / 1.149 ns | own clock check |
+**Release 1.1 (clock power; deferred, not declared).** The clock tree is
+rebuilt to cut its power (specification, Clocks and resets; run record
+Clock power): levels of eight loads built by the flow, no dummy loads,
+each buffer sized to its load, and the `axil_clk` and SRAM delay cells and
+the clock leaves balanced, sized or lifted again on the routed database.
+Both configurations carry goals of `clock_power_mw` at most 13 mW and
+`power_mw` at most 62 mW. The candidate run (7d406e1, run record Release
+1.1 candidate run) met both goals on both revisions and missed the own
+clock check at slow (0.532 and 0.539 ns). Run S, which adds the ECO's lift
+of early branches, meets both goals on `aligner` (57.14 and 9.15 mW) and
+misses the clock check by more (0.553 ns): the late gated branches now
+set the spread, and the ECO does not treat them.
 
 ## Targets and results
 
-Sign-off figures are the `signoff` command's release runs at 6a0b17d
-(run record Release 1.0, in `runs/`): on run K's build for `aligner` and
-run R's build for `aligner_narrow`, on the final databases with extracted
-parasitics and 5 % OCV. Own-check figures are `make own-checks` on run K
-and the narrowed own checks on run R. Both revisions share one netlist, so
-the function rows hold for both.
+Sign-off figures for `aligner` are run S's sign-off run on its build of
+9b4edd3 (run record Notch rounded up, run S), on the final database with
+extracted parasitics and 5 % OCV; own-check figures are run S's own checks
+on that build. `aligner_narrow` has not been laid out on the current
+outline: its column is release 1.0's (run R, built at 6a0b17d, and its
+release run), on the notch rounded down, and stands only as the last
+narrowed result. Both revisions share one netlist, so the function rows
+hold for both.
 
-| target | specification | `aligner`, run K | `aligner_narrow`, run R | source |
+| target | specification | `aligner`, run S | `aligner_narrow`, run R (old notch) | source |
 |---|---|---|---|---|
-| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup +0.162 ns | setup +0.381 ns | sign-off `slack` |
+| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup +0.035 ns | setup +0.381 ns | sign-off `slack` |
 | AXI4-Lite clock | 66.5 MHz, synchronous to `clk` | within the same figure | within the same figure | sign-off `slack` |
-| hold | uncertainty 50 ps, slow and fast | +0.051 ns fast, +0.090 ns slow | +0.050 ns fast, +0.058 ns slow | sign-off `slack` |
-| scan shift | 25 MHz | setup +15.13 ns, hold +0.051 ns | setup +15.85 ns, hold +0.050 ns | sign-off `slack`, mode `shift` |
+| hold | uncertainty 50 ps, slow and fast | +0.037 ns fast, +0.101 ns slow | +0.050 ns fast, +0.058 ns slow | sign-off `slack` |
+| scan shift | 25 MHz | setup +14.84 ns, hold +0.037 ns | setup +15.85 ns, hold +0.050 ns | sign-off `slack`, mode `shift` |
 | uncertainty, port budgets, modes | as the locked limits | `sdc`, `constrained`, `exceptions`, `corners` pass | the same pass | sign-off |
 | products per cycle | 16 to 32 | 16 | 16 | bench workload, sign-off `goals` |
 | site overhead | under 300 cycles | 29 cycles (18,525 - 18,496) | 29 cycles | bench workload, sign-off `goals` |
 | die area (bounding box) | frozen: at most 3,491,516 um2; narrowed: at most 3,282,024 um2 | 3,491,515 um2 | 3,278,370 um2 | sign-off `goals` |
 | cells | about 32,000 | 34,335 without buffers and ties (35,641 in all) | the same netlist | sign-off `size` |
-| utilization of the L | frozen 50 % at sizing; narrowed about 55 % (plan: 56.7 % placed) | 56.2 % routed | 57.0 % placed, 60.4 % routed | own floorplan and clock checks |
-| clock tree | specification, Clocks and resets: spread 0.5 ns, SRAMs 0.7 to 1.3 ns ahead, `axil_clk` within 0.2 ns | spread 0.427 ns slow, 0.220 ns fast; SRAMs 0.877 to 1.036 ns ahead; `axil_clk` +0.048 ns; insertion 2.14 ns at slow | spread 0.463 ns slow, 0.244 ns fast; SRAMs 0.804 to 1.039 ns ahead; `axil_clk` -0.143 ns; insertion 2.24 ns at slow | own clock check |
-| clock slew | 150 ps at typical | 97.7 ps | 121.9 ps | sign-off `clocks` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 0.489 of 0.595 ns, capacitance 280.5 of 300 fF | no pin over; worst slew 0.508 of 0.595 ns, capacitance 265.6 of 300 fF | sign-off `electrical` |
+| utilization of the L | frozen 50 % at sizing; narrowed about 55 % (plan: 56.7 % placed) | 53.0 % placed, 54.0 % routed | 57.0 % placed, 60.4 % routed | own floorplan and clock checks |
+| clock tree | specification, Clocks and resets: spread 0.5 ns, SRAMs 0.7 to 1.3 ns ahead, `axil_clk` within 0.2 ns | **spread 0.553 ns slow (missed, pending)**, 0.209 ns fast; SRAMs 0.783 to 0.911 ns ahead; `axil_clk` +0.045 ns; insertion 2.22 ns at slow | spread 0.463 ns slow, 0.244 ns fast; SRAMs 0.804 to 1.039 ns ahead; `axil_clk` -0.143 ns; insertion 2.24 ns at slow | own clock check |
+| clock slew | 150 ps at typical | 130.4 ps | 121.9 ps | sign-off `clocks` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 0.491 of 0.595 ns, capacitance 273.2 of 300 fF | no pin over; worst slew 0.508 of 0.595 ns, capacitance 265.6 of 300 fF | sign-off `electrical` |
 | parasitics | every loaded net extracted | met | met | sign-off `parasitics` |
-| power | reported (release 1.1 goal: at most 62 mW) | 77.3 mW | 77.5 mW | sign-off `power` |
-| clock network power | reported (release 1.1 goal: at most 13 mW) | 28.8 mW | 28.7 mW | sign-off `clock_power_mw` |
-| static IR drop | 3 % per rail, fed at the chip's 200 um rows | 0.175 % VDD, 0.460 % VSS | 0.383 % VDD, 0.238 % VSS | sign-off `ir` |
+| power | reported; release 1.1 goal at most 62 mW | 57.1 mW | 77.5 mW | sign-off `power`, `goals` |
+| clock network power | reported; release 1.1 goal at most 13 mW | 9.15 mW | 28.7 mW | sign-off `clock_power_mw`, `goals` |
+| static IR drop | 3 % per rail, fed at the chip's 200 um rows | 0.144 % VDD, 0.100 % VSS | 0.383 % VDD, 0.238 % VSS | sign-off `ir` |
 | DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antenna violations | the same | sign-off `drc`, `lvs`, `antenna` |
 | netlist against RTL | equal | `rtl`, `equiv`, `gatesim` pass | `rtl`, `equiv`, `gatesim` pass | sign-off |
-| narrowed netlist frozen | logic, pins and pin order kept; only the 22 south pins move | - | `frozen`: 0 changes of logic, pins and order, 22 excepted south pins | sign-off `frozen`, own pin check |
+| narrowed netlist frozen | logic, pins and pin order kept; only the 22 south pins move | - | `frozen`: 0 changes of logic, pins and order against run K, 22 excepted south pins | sign-off `frozen`, own pin check |
 | coverage, mutants | 90 % lines and branches; 85 % of mutants | lines 99.4 %, branches 98.5 %; 29 of 30 and 20 of 20 control mutants | the same | sign-off |
-| scan chains, reset | every chain shifts; no control output unknown after reset | 8 chains of 7,740 flops shift; 8 control outputs known on the RTL and the routed netlist | the same, on the narrowed routed netlist | own checks |
+| scan chains, reset | every chain shifts; no control output unknown after reset | 8 chains of 7,740 flops shift; 8 control outputs known on the RTL and the routed netlist | the same, on run R's routed netlist | own checks |
 | hand-off LEF | origin at the die's corner, SIZE of the bounding box, the L on OVERLAP, notch free | passes | passes | own LEF check |
 
 Timing is flat: `aligner` has no hardened partition, so the timing that the
@@ -104,47 +101,55 @@ load decode. A later RTL change needs a reason from a report, a review or a
 failing test, written in its commit.
 
 The frozen outline is the L below, in um, with the notch at the north-east
-corner for the stage-correction block. `die_area_um2` at most 3,491,516 um2
-is the specification's limit on its bounding box.
+corner for the stage-correction block. The notch is that block's share,
+0.30 of W by 0.35 of H, rounded up to whole sites (0.48 um) and rows
+(3.78 um), and the floorplan check holds it to at least the share and at
+most one site and one row more. `die_area_um2` at most 3,491,516 um2 is the
+specification's limit on its bounding box.
 
 | quantity | value |
 |---|---|
 | die width W | 2,685.12 |
 | die height H | 1,300.32 |
-| L polygon | (0, 0), (2,685.12, 0), (2,685.12, 846.72), (1,879.68, 846.72), (1,879.68, 1,300.32), (0, 1,300.32) |
-| notch | 805.44 x 453.60 (0.300 of W by 0.349 of H) |
+| L polygon | (0, 0), (2,685.12, 0), (2,685.12, 842.94), (1,879.20, 842.94), (1,879.20, 1,300.32), (0, 1,300.32) |
+| notch | 805.92 x 457.38 (1,679 sites by 121 rows), against a share of 805.536 x 455.112 |
 | die_area_um2 (bounding box) | 3,491,515 |
-| area of the L | 3,126,168 um2 |
-| starting utilization of the L | 52.8 % (placed database of run D, `flow/check_floorplan.tcl`) |
+| area of the L | 3,122,904 um2 |
+| utilization of the L, placed | 53.0 % (run S, `flow/check_floorplan.tcl`) |
 
 The narrowed revision, `aligner_narrow`, starts at y0 = 79.38 um with the
 same frame, north edge and notch (specification, Narrowed revision). Its
-bounding box is 2,685.12 x 1,220.94 um, 3,278,369 um2, against its limit of
-3,282,024 um2.
+L covers 2,909,759 um2 and its bounding box is 2,685.12 x 1,220.94 um,
+3,278,370 um2, against its limit of 3,282,024 um2.
 
 ## Status
 
-Both revisions are signed off, and release 1.0 is declared (above).
+`aligner` is signed off on the current outline; `aligner_narrow` is not
+laid out on it yet. Release 1.0 (above) is signed off on the notch rounded
+down.
 
-* `aligner`: run K gave `SIGNOFF PASS aligner: 29 passed` at ccdc0b6 on the
-  build of 6a88466, `make own-checks` passed on the same build, and the
-  release run at 6a0b17d gave `SIGNOFF PASS aligner: 30 passed` on that
-  build.
-* `aligner_narrow`: run R built it with `make narrow` on a clean clone of
-  6a0b17d from run K's final database; `signoff run
+* `aligner`: run S built it with `make signoff THREADS=8
+  SIGNOFF_FLAGS=--record` on a clean clone of 9b4edd3, and `signoff run
+  signoff/aligner.toml -j 6 --record` on that build gave `SIGNOFF PASS
+  aligner: 29 passed`. Its own checks, `make -k own-checks` on the same
+  build, passed but for the clock check at the slow corner (pending).
+* `aligner_narrow`: run S's `make narrow` step, started from run S's
+  frozen final database, had passed its floorplan and placement and was in
+  its clock tree stage when this landing was made (pending). The narrowed
+  floorplan check (new notch corner, 57.0 % of the L) and pin check pass on
+  its placed database. Its last
+  layout is release 1.0's run R, whose `signoff run
   signoff/aligner_narrow.toml --record` gave `SIGNOFF PASS aligner_narrow:
-  30 passed`, the release run at 6a0b17d gave `SIGNOFF PASS
-  aligner_narrow: 31 passed`, and the narrowed own checks, the floorplan and pin checks and
-  their bad inputs passed (run record Narrowed revision on the frozen
+  30 passed` on the old notch (run record Narrowed revision on the frozen
   netlist).
 
-**Frozen netlist.** The netlist that passed closure is the frozen netlist
-of the narrowed revision: run K's final database (`build/aligner/6_final.odb`
-as `make final` builds it at 6a88466), whose logical netlist is synthesis's
-output, unchanged since adacd4e. `signoff/aligner_narrow.toml` names that
-database as its `[frozen]` start and that synthesis netlist for `equiv`;
-`frozen` found 0 changes of logic, pins and pin order in run R, beside the
-22 south pins that the configuration excepts.
+**Frozen netlist.** The frozen revision's final database
+(`build/aligner/6_final.odb` as `make final` builds it) carries
+synthesis's logical netlist, unchanged since adacd4e.
+`signoff/aligner_narrow.toml` names that database as its `[frozen]` start
+and that synthesis netlist for `equiv`; in run R `frozen` found 0 changes
+of logic, pins and pin order against run K's database, beside the 22 south
+pins that the configuration excepts.
 
 **What the release rests on.** Release 1.0 was first released from parts:
 run K is `make final views` and the own checks on a clean clone of
@@ -158,8 +163,10 @@ sign-off runs 16 min, the own checks 3 min) and ended with exit status 0,
 `SIGNOFF PASS aligner: 29 passed` and `SIGNOFF PASS aligner_narrow: 30
 passed` (`lock` not applicable in a clone with no locked limits beside
 it), `record` passing on both, and every own check of both revisions
-passing with the figures of runs K and R. A clean `make signoff` takes
-about three hours at `THREADS=8` on a machine of 15 cores.
+passing with the figures of runs K and R. A clean `make signoff` took
+about three hours at `THREADS=8` on the 15 cores of that run's machine;
+run S's machine, also of 15 cores, took 3 h 15 min for the frozen build
+alone.
 
 Closed in closure (runs E, G and K), and held in run R:
 
@@ -171,8 +178,8 @@ Closed in closure (runs E, G and K), and held in run R:
 * The ECO repairs in rounds on the extracted routes; its last round read
   the same setup and hold slack as sign-off in run K (+0.162 and
   +0.051 ns) and in run R (+0.381 and +0.050 ns).
-* The clock tree meets the specification's targets on both routed
-  databases: trunks from the pins, an SRAM branch of its own, gate copies
+* In runs K and R the clock tree met the specification's targets on both
+  routed databases: trunks from the pins, an SRAM branch of its own, gate copies
   by side of strip 1 beside their trees' roots, gate taps and delay cells
   chosen by trial, and no delay chains.
 * The IR check reads the chip's feed points (`signoff/aligner.sources.toml`,
@@ -192,16 +199,19 @@ Open, and weaknesses:
   round's estimate before routing is not a sign-off figure.
 * The kit's extra DRC rules, which sign-off leaves out at this size
   (`decks.extra_rules = false`), ran once on each revision's GDS of the
-  release 1.1 candidate (the commands of `make drc-extra`): 862 rules, 0 markers on both.
-  They have not run on a released GDS.
+  release 1.1 candidate (the commands of `make drc-extra`): 862 rules, 0
+  markers on both. They have not run on run S's GDS or on a released GDS.
 * Not run: the density rules, and the stricter antenna deck, which was
   started on run K's GDS and stopped at its two-hour limit in rule Ant.i
   without a result.
-* Release 1.1 candidate (7d406e1): the own clock check failed at slow on
-  both revisions, `clk` spread 0.532 and 0.539 ns against 0.5 ns; the
-  narrowed revision's setup slack fell to +0.055 ns (from +0.381 ns in
-  release 1.0), not yet diagnosed; hold at fast on the frozen revision is
-  +0.033 ns.
+* Run S, `aligner`: the own clock check misses at slow, `clk` spread
+  0.553 ns against 0.5 ns (pending); setup at slow is +0.035 ns, on a path
+  from `lane_half` through eight placement and fanout buffers, three of
+  them `sg13g2_buf_1`, into `LANE[11]`'s adder, read from the report only;
+  hold at fast is +0.037 ns.
+* `aligner_narrow` has no layout on the current outline (pending). The
+  release 1.1 candidate's narrowed revision, on the old notch, had setup
+  +0.055 ns through three `sg13g2_buf_1` placement buffers.
 
 ## Tools
 
@@ -217,7 +227,8 @@ checks the model and its cases, runs `signoff run signoff/aligner.toml
 --only lock,design,bench,coverage,mutants`, takes the design through
 placement, runs `signoff run --early` on the placed database and holds it to
 the floorplan and scan targets (`make check-floorplan`, and
-`make check-floorplan-bad`, which must see that check fail).
+`make check-floorplan-bad`, which must see that check fail on a score
+macro moved into the notch and on a notch rounded down).
 
 | command | what it does |
 |---|---|
@@ -243,7 +254,7 @@ Each stage reruns only when the content of its inputs changes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench |
 | `model/` | reference model and case generator |
-| `tests/cases/` | generated cases and the floorplan check's bad input |
+| `tests/cases/` | generated cases and the floorplan check's bad inputs |
 | `constraints/` | one SDC for each mode |
 | `flow/` | Yosys and OpenROAD scripts, one for each stage, and the view writers |
 | `eco/` | the narrowed revision's own scripts and checks |
