@@ -253,7 +253,7 @@ up to whole sites and rows (``notch.rst``).
      - release11.rst
    * - notch rounded up, run S: make signoff THREADS=8 SIGNOFF_FLAGS=--record, frozen sign-off beside it
      - 9b4edd3
-     - frozen: sign-off and own checks (clock check missed at slow); narrowed: in the tree stage at landing
+     - frozen: sign-off and own checks (clock check missed at slow); narrowed: routing at landing
      - +0.035 (frozen)
      - 0
      - +0.037 (frozen)

@@ -93,7 +93,10 @@ against 17 min), so the narrowed build could not end within the session:
      - 7 min
    * - clock tree, narrowed
      - 08:23:57
-     - still running when this record was written
+     - 54 min
+   * - route, narrowed
+     - 09:17:50
+     - still running when this landing was made
 
 Because ``make signoff`` signs off both revisions only after the narrowed
 build, the frozen revision was signed off beside it, on the same clone and
@@ -221,8 +224,10 @@ with no dummy load.
 Narrowed revision
 -----------------
 
-Not yet laid out on the new notch: the build had passed its floorplan
-and placement and was in the clock tree stage when this landing was made.
+Not yet laid out on the new notch: the build had passed its floorplan,
+placement and clock tree stages and was routing when this landing was
+made. After the tree's repair the flow read +0.239 ns of setup at slow and
++0.042 ns of hold at fast (placement estimate, flow derates).
 The narrowed floorplan log::
 
     south edge moves north by 79.38 um (21 rows)

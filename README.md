@@ -22,8 +22,8 @@ clean clone of 9b4edd3, and `signoff run signoff/aligner.toml -j 6
 release 1.1's power goals met. Two items are open and stand in
 `signoff/pending`: the own clock check misses at the slow corner (`clk`
 spread 0.553 ns against the specification's 0.5 ns), and the narrowed
-revision, whose build was still in its clock tree stage when this landing
-was made, has no layout and no sign-off on the current outline.
+revision, whose build was still routing when this landing was made, has
+no layout and no sign-off on the current outline.
 
 | `aligner`, run S | `aligner_narrow`, run R (release 1.0, notch rounded down) |
 |---|---|
@@ -133,15 +133,14 @@ down.
   signoff/aligner.toml -j 6 --record` on that build gave `SIGNOFF PASS
   aligner: 29 passed`. Its own checks, `make -k own-checks` on the same
   build, passed but for the clock check at the slow corner (pending).
-* `aligner_narrow`: run S's `make narrow` step, started from run S's
-  frozen final database, had passed its floorplan and placement and was in
-  its clock tree stage when this landing was made (pending). The narrowed
-  floorplan check (new notch corner, 57.0 % of the L) and pin check pass on
-  its placed database. Its last
-  layout is release 1.0's run R, whose `signoff run
-  signoff/aligner_narrow.toml --record` gave `SIGNOFF PASS aligner_narrow:
-  30 passed` on the old notch (run record Narrowed revision on the frozen
-  netlist).
+* `aligner_narrow`: run S's `make narrow` step, started from run S's frozen
+  final database, had passed its floorplan, placement and clock tree
+  stages and was routing when this landing was made (pending). The
+  narrowed floorplan check (new notch corner, 57.0 % of the L) and pin
+  check pass on its placed database. Its last layout is release 1.0's run
+  R, whose `signoff run signoff/aligner_narrow.toml --record` gave
+  `SIGNOFF PASS aligner_narrow: 30 passed` on the old notch (run record
+  Narrowed revision on the frozen netlist).
 
 **Frozen netlist.** The frozen revision's final database
 (`build/aligner/6_final.odb` as `make final` builds it) carries
