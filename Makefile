@@ -14,7 +14,7 @@ LOGS := $(OUT)/logs
 REPORTS := $(OUT)/reports
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all synth floorplan scan pdn place report cts route eco final signoff check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: all synth floorplan scan pdn place report cts route eco size final signoff check-floorplan check-floorplan-bad early clean FORCE
 .PHONY: ci ci-function ci-flow model-check function
 
 all: report
@@ -28,6 +28,7 @@ report: $(REPORTS)/4_place.rpt
 cts: $(OUT)/5_cts.odb
 route: $(OUT)/6_route.odb
 eco: $(OUT)/6_eco.odb
+size: $(OUT)/6_size.odb
 final: $(OUT)/6_final.gds
 
 # CONTENT STAMPS
@@ -74,7 +75,11 @@ $(STAMPS)/eco.md5: STAMP_SETTINGS = FUNC_SDC=$(FUNC_SDC)
 $(STAMPS)/eco.md5: $(OUT)/6_route.odb flow/common.tcl flow/timing.tcl flow/eco.tcl flow/clock_eco.tcl $(FUNC_SDC) FORCE
 	$(stamp)
 
-$(STAMPS)/final.md5: $(OUT)/6_eco.odb flow/common.tcl flow/final.tcl flow/stream_gds.py FORCE
+$(STAMPS)/size.md5: STAMP_SETTINGS = FUNC_SDC=$(FUNC_SDC)
+$(STAMPS)/size.md5: $(OUT)/6_eco.odb $(OUT)/6_eco.slow.spef $(OUT)/6_eco.fast.spef flow/common.tcl flow/timing.tcl flow/eco_size.tcl $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(STAMPS)/final.md5: $(OUT)/6_size.odb flow/common.tcl flow/final.tcl flow/stream_gds.py FORCE
 	$(stamp)
 
 # STAGES
@@ -102,8 +107,11 @@ $(OUT)/5_cts.odb: $(STAMPS)/cts.md5
 $(OUT)/6_route.odb: $(STAMPS)/route.md5
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
 
-$(OUT)/6_eco.odb: $(STAMPS)/eco.md5
+$(OUT)/6_eco.odb $(OUT)/6_eco.slow.spef $(OUT)/6_eco.fast.spef &: $(STAMPS)/eco.md5
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
+
+$(OUT)/6_size.odb: $(STAMPS)/size.md5
+	$(OPENROAD) flow/eco_size.tcl 2>&1 | tee $(LOGS)/6_size.log
 
 $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.gds &: $(STAMPS)/final.md5
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log

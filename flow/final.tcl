@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_libraries
-read_db $out/6_eco.odb
+read_db $out/6_size.odb
 
 # FILLER
 # Plain fill cells only, since the kit's decap cells break the Metal1
