@@ -852,10 +852,10 @@ trees, repair buffers and routes are made anew on the new floorplan.
   edge) and are 79 um shorter, so the chip's feed rows at y = 100 + 200 k um
   still cross every strap. The Metal5 straps over each SRAM move with
   strip 0.
-* Utilization. In run R, on the notch rounded down, the placed cells and
-  macros took 1.660 mm2 of the 2.913 mm2 L, 57.0 % (52.8 % frozen), and
-  60.4 % once routed with the tree, repair and hold buffers and the diodes,
-  against 56.2 % routed on the frozen outline in run K. The floorplan check
+* Utilization. In run S the placed cells and macros took 1.658 mm2 of the
+  2.910 mm2 L, 57.0 % (53.0 % frozen), and 58.1 % once routed with the
+  tree, repair and hold buffers and the diodes, against 54.0 % routed on
+  the frozen outline. The floorplan check
   keeps the area bounds of the frozen window, 45 to 56 % of the 3.123 mm2
   frozen L or 1.405 to 1.749 mm2, which is 48.3 to 60.1 % of the 2.910 mm2
   narrowed L.
@@ -865,13 +865,13 @@ trees, repair buffers and routes are made anew on the new floorplan.
   macro, with a fifth of its sites open, holds the unit in the band during
   global placement, and is removed after it.
 
-.. figure:: ../runs/narrow_r/layout.png
+.. figure:: ../runs/notch/aligner_narrow/layout.png
    :width: 100%
 
-   ``aligner_narrow`` routed, run R, on the notch rounded down (run record
-   Narrowed revision on the frozen netlist): strip 0 on the new south edge,
-   the array band of 109 rows between the strips, strip 1, the north band
-   and the score pair unchanged, and the notch free.
+   ``aligner_narrow`` routed, run S (run record Notch rounded up, run S):
+   strip 0 on the new south edge, the array band of 108 rows between the
+   halos, strip 1, the north band and the score pair unchanged, and the
+   notch free.
 
 Sizes and margins
 -----------------

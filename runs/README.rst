@@ -251,13 +251,13 @@ up to whole sites and rows (``notch.rst``).
      - 0 (main and extra rules, frozen), 0 antenna
      - 57.15 and 58.25 mW, clock 9.05 and 9.29 mW
      - release11.rst
-   * - notch rounded up, run S: make signoff THREADS=8 SIGNOFF_FLAGS=--record, frozen sign-off beside it
-     - 9b4edd3
-     - frozen: sign-off and own checks (clock check missed at slow); narrowed: routing at landing
-     - +0.035 (frozen)
+   * - notch rounded up, run S: make signoff THREADS=8 SIGNOFF_FLAGS=--record, sign-off runs beside it
+     - 9b4edd3, sizing stage 0c0259d
+     - sign-off and own checks, both revisions; own clock check missed at slow on the frozen one; narrowed ECO -0.673 before the sizing stage
+     - +0.035 and +0.063
      - 0
-     - +0.037 (frozen)
+     - +0.037 and +0.050
      - 0
-     - 0 (main rules), 0 antenna
-     - 3.123 mm2 L, 54.0 % routed; 57.14 mW, clock 9.15 mW
+     - 0 (main rules both, extra rules frozen), 0 antenna
+     - 3.123 and 2.910 mm2 L, 54.0 and 58.1 % routed; 57.14 and 57.43 mW, clock 9.15 and 9.17 mW
      - notch.rst

@@ -61,11 +61,15 @@ Run S
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean clone of
 9b4edd3, with ``build/`` linked to an empty folder, started on 2026-12-23
-at 05:02:15 UTC. The later commits of this landing change checks and
-documents only, so the frozen build is that of the landed flow. This
-machine ran the stages about two to three times slower than the one of the
-release 1.1 candidate (synthesis 62 s against 20 s, the tree stage 56 min
-against 17 min), so the narrowed build could not end within the session:
+at 05:02:15 UTC. This machine ran the stages about two to three times
+slower than the one of the release 1.1 candidate (synthesis 62 s against
+20 s, the tree stage 56 min against 17 min), so the build was stopped while
+the narrowed revision was routing. The build folder was kept, the clone
+was brought to the landed main (ecd0928: checks and documents only), and
+``make narrow THREADS=8`` went on from the narrowed tree checkpoint,
+since the content stamps of every earlier stage were unchanged. The
+narrowed ECO ended with a setup miss, so the sizing stage of 0c0259d was
+added (below) and the rest of both builds ran at that commit:
 
 .. list-table::
    :header-rows: 1
@@ -94,17 +98,43 @@ against 17 min), so the narrowed build could not end within the session:
    * - clock tree, narrowed
      - 08:23:57
      - 54 min
-   * - route, narrowed
-     - 09:17:50
-     - still running when this landing was made
+   * - route, narrowed (first started at 09:17:50 and stopped with the session)
+     - 09:29:48
+     - 56 min
+   * - ECO, narrowed (three rounds)
+     - 10:26:04
+     - 64 min
+   * - sizing stage, both revisions (0c0259d)
+     - 11:59:06
+     - frozen 1 min (no change), narrowed 12 min
+   * - final, GDS and views, frozen again (0c0259d)
+     - 12:00:25
+     - 2 min
+   * - final, GDS and views, narrowed
+     - 12:21:47
+     - 6 min
 
-Because ``make signoff`` signs off both revisions only after the narrowed
-build, the frozen revision was signed off beside it, on the same clone and
-build, with ``signoff run signoff/aligner.toml -j 6 --record`` (08:13:47 to
-08:37:24), and its own checks ran as ``make -k own-checks OUT=build/aligner
-THREADS=2``. ``runs/signoff.csv`` carries that run's 15 figures for
-``aligner``; its ``aligner_narrow`` rows are still those of the release 1.1
-candidate, on the old notch.
+Sign-off ran beside the builds, on the same clone and build folder, each
+with ``--record``:
+
+* ``signoff run signoff/aligner.toml -j 6 --record`` on the frozen build
+  at 9b4edd3 (08:13:47 to 08:37:24), and again at 0c0259d (12:05:04 to
+  12:29:19) once the sizing stage had copied the ECO result and the final
+  stage had streamed the GDS again: the same verdict and figures, since
+  the final database is byte-identical (md5
+  ``620e846be7ef8228b3a28ab9c0a5d1f1`` before and after).
+* ``signoff run signoff/aligner_narrow.toml -j 8 --record`` on the
+  narrowed build (12:37:46 to 12:53:57).
+* The own checks: ``make -k own-checks OUT=build/aligner THREADS=2`` on the
+  frozen build at 9b4edd3, and ``make -k narrow-own-checks
+  check-narrow-floorplan check-narrow-pins
+  NARROW_PINS_ODB=build/aligner_narrow/6_final.odb THREADS=4`` on the
+  narrowed one (``notch/narrow_own_checks.txt``).
+* ``make drc-extra-aligner THREADS=6`` and ``make drc-extra-aligner_narrow
+  THREADS=8``, the kit's extra DRC rules on each GDS.
+
+``runs/signoff.csv`` carries the 15 figures of each revision from these
+``--record`` runs.
 
 Frozen revision
 ---------------
@@ -166,6 +196,18 @@ the other path files hold the first path of each report) runs from
 ``LANE[11]``, whose capture clock comes through the lane gate's fourth copy
 and a delay cell. It was read from the report only.
 
+The sizing stage found the ECO result clean at both corners (``no sizing:
+the ECO result meets setup and hold at both corners``) and copied it, so
+the final database of 0c0259d is that of 9b4edd3.
+
+The kit's extra DRC rules on this GDS (``make drc-extra-aligner
+THREADS=6``, ``notch/extra_drc_aligner.txt``)::
+
+    PASS  drc          3 of 3 items passed, 3114 s
+
+with 862 KLayout rules and no marker in any of the nine marker files.
+The SRAM macros are black boxes to it, and density was not checked.
+
 Figures before and after
 ------------------------
 
@@ -224,24 +266,177 @@ with no dummy load.
 Narrowed revision
 -----------------
 
-Not yet laid out on the new notch: the build had passed its floorplan,
-placement and clock tree stages and was routing when this landing was
-made. After the tree's repair the flow read +0.239 ns of setup at slow and
-+0.042 ns of hold at fast (placement estimate, flow derates).
-The narrowed floorplan log::
+``SIGNOFF PASS aligner_narrow: 30 passed; not applicable: rebuilt, levels,
+faults, record`` (``notch/signoff_aligner_narrow.txt``), with ``frozen``
+passing against run S's frozen final database (22 pin changes excepted)
+and both goals met (57.43 and 9.17 mW). The narrowed floorplan log::
 
     south edge moves north by 79.38 um (21 rows)
 
-On its placed database the narrowed floorplan check and the pin check
-pass (``notch/narrow_placed_checks.txt``)::
+Every own check passed (``notch/narrow_own_checks.txt``): scan shift,
+four-state reset of the RTL and of the routed netlist, the clock check at
+both corners, the feed points, the LEF, the floorplan and scan checks and
+the pins::
 
+    PASS clk slow: 7510 register clock pins, insertion delay min 2.120 mean 2.315 max 2.575 ns (limit 3.000), skew 0.454 ns, bound 0.500 ns
+    PASS clk fast: 7510 register clock pins, insertion delay min 0.930 mean 1.038 max 1.153 ns (limit 1.500), skew 0.223 ns, bound 0.500 ns
     PASS notch: north-east yes, inner corner at (1879.20, 842.94), expected (1879.20, 842.94)
     PASS utilization: 57.0 % of the L (0.899 mm2 of cells, 0.759 mm2 of macros, L 2.910 mm2), target 48.3 to 60.1 %
     PINS PASS: 229 signal pins, 22 of them moved to the south edge at 79.38 um in their frozen order
 
 So the narrowed revision takes the new notch pins' coordinates from the
-frozen database and keeps the south pin order. Its sign-off and own checks
-have not run on the current outline, since it has no routed database, and
-``signoff/pending`` says so. The stages rerun from the
-last checkpoint whose inputs are unchanged, so a later session that gets the
-build folder back goes on from there.
+frozen database and keeps the south pin order.
+
+The ECO's setup miss and the sizing stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing had no overflow; five rounds of diodes after detailed
+routing left no antenna violation. The narrowed ECO then ran its three
+rounds and ended with a setup miss (``notch/aligner_narrow/eco.rpt``)::
+
+    round 1 after routing, extracted
+      slow  setup WNS    0.036 TNS      0.000  hold WNS    0.126 TNS      0.000 ns
+    round 2 after routing, extracted
+      slow  setup WNS   -0.226 TNS     -0.666  hold WNS    0.126 TNS      0.000 ns
+    round 3 after repair, estimated before routing
+      slow  setup WNS    0.267 TNS      0.000  hold WNS    0.126 TNS      0.000 ns
+    round 3 after routing, extracted
+      slow  setup WNS   -0.673 TNS     -1.149  hold WNS    0.126 TNS      0.000 ns
+
+and sign-off's timing groups on that build agreed
+(``notch/signoff_narrow_before_sizing.txt``)::
+
+    fail setup/func/slow_1p08V_125C: -0.67274 ns (at least 0), core_rst_n$_DFF_P_/Q to tpl_rd_addr[6]$_SDFFE_PN0P_/D; 2 of 16106 endpoints miss, by 1.149 ns in all
+
+The cause. The path runs from ``core_rst_n`` through ``_36570_`` into a
+reset fanout net with loads over about 1,000 um of the array band, and
+each ECO round's ``repair_design`` had hung one more ``sg13g2_buf_1`` on
+it: ``fanout29195`` (round 1), ``fanout29289`` (round 2) and
+``fanout29297`` (round 3), each driving 0.14 to 0.23 pF of routed wire
+with up to 1.46 ns of slew. The ECO stage's log, gathered one line a round::
+
+    round 1: [INFO RSZ-0035] Found 17 fanout violations.   [INFO RSZ-0038] Inserted 34 buffers in 21 nets.
+    round 2: [INFO RSZ-0035] Found 1 fanout violations.    [INFO RSZ-0038] Inserted 1 buffers in 3 nets.
+    round 3: [INFO RSZ-0035] Found 2 fanout violations.    [INFO RSZ-0038] Inserted 2 buffers in 4 nets.
+    each round's routing: [INFO GRT-0015] Inserted 11 diodes. / 2 diodes. / 2 diodes.
+
+and its final report::
+
+    fanout29297/X                             8      9        (VIOLATED)
+    fanout29298/X                             8      9        (VIOLATED)
+
+The nets of ``fanout29297`` and ``fanout29298`` each hold eight cells and
+a diode (``ANTENNA_265``, ``ANTENNA_266``): the flow's fanout count takes
+the diode as a load and reads nine against Liberty's eight, and
+``repair_design`` splits such a net with the smallest buffer. Each new net
+was estimated from placement until routed, so round 3 read +0.267 ns
+before routing and -0.673 ns after. Sign-off counts diodes as capacitance
+and not as fanout, so its ``electrical`` passed on that build.
+
+The fix. ``flow/eco_size.tcl`` (0c0259d) is a stage of its own between the
+ECO and the final stage, for both revisions. It reads the ECO's routed
+database with its own extraction and, while setup or hold fails, repairs
+setup by sizing alone (no buffer, clone or pin swap), so that no net is
+created and every net keeps its extracted wire; the extraction is read
+again after the repair, then only resized cells are legalized and only
+their nets routed again. A clean database is copied byte for byte. The
+ECO's rounds themselves are unchanged: changing them would change the
+frozen revision's signed-off layout. On the narrowed build
+(``notch/aligner_narrow/size.rpt``)::
+
+    round 1 after sizing, extracted wires
+      slow  setup WNS    0.090 TNS      0.000  hold WNS    0.126 TNS      0.000 ns
+    round 1: 1 resized cells (fanout29297 sg13g2_buf_2), 2 nets to route again, 0 wires removed
+    round 1: router DRC violations 0, antenna violations 0
+    round 1 after routing, extracted
+      slow  setup WNS    0.063 TNS      0.000  hold WNS    0.126 TNS      0.000 ns
+      fast  setup WNS    2.322 TNS      0.000  hold WNS    0.050 TNS      0.000 ns
+
+The two nets' wires had already gone with the incremental global route's
+own update, so none was left to remove; the router routed both, and
+sign-off's ``routing`` and ``lvs`` passed on the result.
+
+Sign-off then read +0.063 ns of setup at slow and +0.050 ns of hold at
+fast. The worst setup path is the same reset fanout
+(``notch/aligner_narrow/paths/func_slow_setup_worst.txt``): ``place25311``,
+``fanout29195`` and ``fanout29289`` are still ``sg13g2_buf_1``, each over
+0.14 pF. It was read from the report only. Stage by stage (flow's own
+reports, flow derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slow setup (ns)
+     - fast hold (ns)
+   * - tree, after repair
+     - +0.239
+     - +0.042
+   * - global route, after two rounds of repair
+     - +0.202
+     - +0.050
+   * - detailed route, extracted
+     - +0.052
+     - -0.028
+   * - ECO round 1, extracted
+     - +0.036
+     - +0.043
+   * - ECO round 3, extracted
+     - -0.673
+     - +0.050
+   * - sizing stage, extracted
+     - +0.063
+     - +0.050
+   * - sign-off
+     - +0.063
+     - +0.050
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``aligner_narrow``)
+     - run S
+     - release 1.1 candidate (old notch)
+     - release 1.0 (run R, old notch)
+   * - inner corner of the notch
+     - (1,879.20, 842.94)
+     - (1,879.68, 846.72)
+     - (1,879.68, 846.72)
+   * - area of the L (um2)
+     - 2,909,759
+     - 2,913,023
+     - 2,913,023
+   * - setup slow / hold fast (ns)
+     - +0.063 / +0.050
+     - +0.055 / +0.050
+     - +0.381 / +0.050
+   * - ``power_mw`` / ``clock_power_mw``
+     - 57.43 / 9.17
+     - 58.25 / 9.29
+     - 77.52 / 28.70
+   * - clock-pin slew at typical (ps)
+     - 130.7
+     - 130.0
+     - not read
+   * - ``clk`` spread slow / fast (ns)
+     - 0.454 / 0.223
+     - 0.539 / 0.214
+     - 0.46 / 0.24
+   * - IR drop VDD / VSS
+     - 0.190 % / 0.187 %
+     - 0.337 % (worst rail)
+     - 0.383 % / 0.238 %
+   * - cells placed
+     - 50,766
+     - 52,145
+     - not read
+   * - utilization of the L, routed
+     - 58.1 %
+     - not read
+     - 60.4 %
+
+By class (``notch/classes_aligner_narrow.txt``): 1,507 clock tree buffers
+take 8.82 mW, with no dummy load.
+
+The kit's extra DRC rules on this GDS (``make drc-extra-aligner_narrow
+THREADS=8``) had not ended when this record was written.

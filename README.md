@@ -16,18 +16,19 @@ frame-store controller.
 rounded up to whole sites and rows (RTL freeze and outline, below). Every
 earlier layout, release 1.0's too, rounded it to the nearest, which left
 the L 1.512 um inside that share along the notch's south edge (run record
-Notch rounded up, run S). Run S laid the frozen revision out again from a
-clean clone of 9b4edd3, and `signoff run signoff/aligner.toml -j 6
---record` on that build gave `SIGNOFF PASS aligner: 29 passed`, with
-release 1.1's power goals met. Two items are open and stand in
-`signoff/pending`: the own clock check misses at the slow corner (`clk`
-spread 0.553 ns against the specification's 0.5 ns), and the narrowed
-revision, whose build was still routing when this landing was made, has
-no layout and no sign-off on the current outline.
+Notch rounded up, run S). Run S laid out both revisions again from a clean
+clone of 9b4edd3, with the sizing stage of 0c0259d added before the final
+stages, and signed both off: `signoff run signoff/aligner.toml -j 6
+--record` gave `SIGNOFF PASS aligner: 29 passed` and `signoff run
+signoff/aligner_narrow.toml -j 8 --record` gave `SIGNOFF PASS
+aligner_narrow: 30 passed`, with release 1.1's power goals met on both.
+One item is open and stands in `signoff/pending`: the own clock check
+misses at the slow corner on `aligner` (`clk` spread 0.553 ns against the
+specification's 0.5 ns); on `aligner_narrow` it passes (0.454 ns).
 
-| `aligner`, run S | `aligner_narrow`, run R (release 1.0, notch rounded down) |
+| `aligner`, run S | `aligner_narrow`, run S |
 |---|---|
-| ![routed aligner, run S](runs/notch/aligner/layout.png) | ![routed aligner_narrow, run R](runs/narrow_r/layout_small.png) |
+| ![routed aligner, run S](runs/notch/aligner/layout.png) | ![routed aligner_narrow, run S](runs/notch/aligner_narrow/layout.png) |
 
 **Release 1.0** is commit b2f5fb6, and it is signed off on both revisions
 with the notch rounded down: `signoff run --release` gave `SIGNOFF PASS
@@ -49,44 +50,45 @@ Both configurations carry goals of `clock_power_mw` at most 13 mW and
 1.1 candidate run) met both goals on both revisions and missed the own
 clock check at slow (0.532 and 0.539 ns). Run S, which adds the ECO's lift
 of early branches, meets both goals on `aligner` (57.14 and 9.15 mW) and
-misses the clock check by more (0.553 ns): the late gated branches now
-set the spread, and the ECO does not treat them.
+on `aligner_narrow` (57.43 and 9.17 mW). It misses the clock check on
+`aligner` by more (0.553 ns): the late gated branches now set the spread,
+and the ECO does not treat them. On `aligner_narrow` the check passes
+(0.454 ns).
 
 ## Targets and results
 
-Sign-off figures for `aligner` are run S's sign-off run on its build of
-9b4edd3 (run record Notch rounded up, run S), on the final database with
-extracted parasitics and 5 % OCV; own-check figures are run S's own checks
-on that build. `aligner_narrow` has not been laid out on the current
-outline: its column is release 1.0's (run R, built at 6a0b17d, and its
-release run), on the notch rounded down, and stands only as the last
-narrowed result. Both revisions share one netlist, so the function rows
-hold for both.
+Sign-off figures are run S's sign-off runs on its builds (run record Notch
+rounded up, run S): `aligner` built at 9b4edd3 and signed off again at
+0c0259d on the same final database, `aligner_narrow` built with the
+sizing stage of 0c0259d, each on the final database with extracted
+parasitics and 5 % OCV. Own-check figures are run S's own checks on those
+builds. Both revisions share one netlist, so the function rows hold for
+both.
 
-| target | specification | `aligner`, run S | `aligner_narrow`, run R (old notch) | source |
+| target | specification | `aligner`, run S | `aligner_narrow`, run S | source |
 |---|---|---|---|---|
-| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup +0.035 ns | setup +0.381 ns | sign-off `slack` |
+| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup +0.035 ns | setup +0.063 ns | sign-off `slack` |
 | AXI4-Lite clock | 66.5 MHz, synchronous to `clk` | within the same figure | within the same figure | sign-off `slack` |
-| hold | uncertainty 50 ps, slow and fast | +0.037 ns fast, +0.101 ns slow | +0.050 ns fast, +0.058 ns slow | sign-off `slack` |
-| scan shift | 25 MHz | setup +14.84 ns, hold +0.037 ns | setup +15.85 ns, hold +0.050 ns | sign-off `slack`, mode `shift` |
+| hold | uncertainty 50 ps, slow and fast | +0.037 ns fast, +0.101 ns slow | +0.050 ns fast, +0.126 ns slow | sign-off `slack` |
+| scan shift | 25 MHz | setup +14.84 ns, hold +0.037 ns | setup +15.46 ns, hold +0.050 ns | sign-off `slack`, mode `shift` |
 | uncertainty, port budgets, modes | as the locked limits | `sdc`, `constrained`, `exceptions`, `corners` pass | the same pass | sign-off |
 | products per cycle | 16 to 32 | 16 | 16 | bench workload, sign-off `goals` |
 | site overhead | under 300 cycles | 29 cycles (18,525 - 18,496) | 29 cycles | bench workload, sign-off `goals` |
 | die area (bounding box) | frozen: at most 3,491,516 um2; narrowed: at most 3,282,024 um2 | 3,491,515 um2 | 3,278,370 um2 | sign-off `goals` |
 | cells | about 32,000 | 34,335 without buffers and ties (35,641 in all) | the same netlist | sign-off `size` |
-| utilization of the L | frozen 50 % at sizing; narrowed about 55 % (plan: 56.7 % placed) | 53.0 % placed, 54.0 % routed | 57.0 % placed, 60.4 % routed | own floorplan and clock checks |
-| clock tree | specification, Clocks and resets: spread 0.5 ns, SRAMs 0.7 to 1.3 ns ahead, `axil_clk` within 0.2 ns | **spread 0.553 ns slow (missed, pending)**, 0.209 ns fast; SRAMs 0.783 to 0.911 ns ahead; `axil_clk` +0.045 ns; insertion 2.22 ns at slow | spread 0.463 ns slow, 0.244 ns fast; SRAMs 0.804 to 1.039 ns ahead; `axil_clk` -0.143 ns; insertion 2.24 ns at slow | own clock check |
-| clock slew | 150 ps at typical | 130.4 ps | 121.9 ps | sign-off `clocks` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 0.491 of 0.595 ns, capacitance 273.2 of 300 fF | no pin over; worst slew 0.508 of 0.595 ns, capacitance 265.6 of 300 fF | sign-off `electrical` |
+| utilization of the L | frozen 50 % at sizing; narrowed about 55 % (plan: 56.7 % placed) | 53.0 % placed, 54.0 % routed | 57.0 % placed, 58.1 % routed | own floorplan and clock checks |
+| clock tree | specification, Clocks and resets: spread 0.5 ns, SRAMs 0.7 to 1.3 ns ahead, `axil_clk` within 0.2 ns | **spread 0.553 ns slow (missed, pending)**, 0.209 ns fast; SRAMs 0.783 to 0.911 ns ahead; `axil_clk` +0.045 ns; insertion 2.22 ns at slow | spread 0.454 ns slow, 0.223 ns fast; SRAMs 0.827 to 0.918 ns ahead; `axil_clk` +0.076 ns; insertion 2.32 ns at slow | own clock check |
+| clock slew | 150 ps at typical | 130.4 ps | 130.7 ps | sign-off `clocks` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 0.491 of 0.595 ns, capacitance 273.2 of 300 fF | no pin over; worst slew 0.514 of 0.595 ns, capacitance 48.8 of 64 fF (an SRAM output) | sign-off `electrical` |
 | parasitics | every loaded net extracted | met | met | sign-off `parasitics` |
-| power | reported; release 1.1 goal at most 62 mW | 57.1 mW | 77.5 mW | sign-off `power`, `goals` |
-| clock network power | reported; release 1.1 goal at most 13 mW | 9.15 mW | 28.7 mW | sign-off `clock_power_mw`, `goals` |
-| static IR drop | 3 % per rail, fed at the chip's 200 um rows | 0.144 % VDD, 0.100 % VSS | 0.383 % VDD, 0.238 % VSS | sign-off `ir` |
+| power | reported; release 1.1 goal at most 62 mW | 57.1 mW | 57.4 mW | sign-off `power`, `goals` |
+| clock network power | reported; release 1.1 goal at most 13 mW | 9.15 mW | 9.17 mW | sign-off `clock_power_mw`, `goals` |
+| static IR drop | 3 % per rail, fed at the chip's 200 um rows | 0.144 % VDD, 0.100 % VSS | 0.190 % VDD, 0.187 % VSS | sign-off `ir` |
 | DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antenna violations | the same | sign-off `drc`, `lvs`, `antenna` |
 | netlist against RTL | equal | `rtl`, `equiv`, `gatesim` pass | `rtl`, `equiv`, `gatesim` pass | sign-off |
-| narrowed netlist frozen | logic, pins and pin order kept; only the 22 south pins move | - | `frozen`: 0 changes of logic, pins and order against run K, 22 excepted south pins | sign-off `frozen`, own pin check |
+| narrowed netlist frozen | logic, pins and pin order kept; only the 22 south pins move | - | `frozen`: 0 changes of logic, pins and order against run S's frozen database, 22 excepted south pins | sign-off `frozen`, own pin check |
 | coverage, mutants | 90 % lines and branches; 85 % of mutants | lines 99.4 %, branches 98.5 %; 29 of 30 and 20 of 20 control mutants | the same | sign-off |
-| scan chains, reset | every chain shifts; no control output unknown after reset | 8 chains of 7,740 flops shift; 8 control outputs known on the RTL and the routed netlist | the same, on run R's routed netlist | own checks |
+| scan chains, reset | every chain shifts; no control output unknown after reset | 8 chains of 7,740 flops shift; 8 control outputs known on the RTL and the routed netlist | the same, on its own routed netlist | own checks |
 | hand-off LEF | origin at the die's corner, SIZE of the bounding box, the L on OVERLAP, notch free | passes | passes | own LEF check |
 
 Timing is flat: `aligner` has no hardened partition, so the timing that the
@@ -122,33 +124,43 @@ same frame, north edge and notch (specification, Narrowed revision). Its
 L covers 2,909,759 um2 and its bounding box is 2,685.12 x 1,220.94 um,
 3,278,370 um2, against its limit of 3,282,024 um2.
 
+No ECO script or metal patch held a coordinate of the earlier notch (the
+flow takes the notch from the die size alone), so none was set aside when
+it was rounded up.
+
 ## Status
 
-`aligner` is signed off on the current outline; `aligner_narrow` is not
-laid out on it yet. Release 1.0 (above) is signed off on the notch rounded
-down.
+Both revisions are signed off on the current outline (run S); the own
+clock check misses at slow on `aligner` (pending). Release 1.0 (above) is
+signed off on the notch rounded down.
 
 * `aligner`: run S built it with `make signoff THREADS=8
   SIGNOFF_FLAGS=--record` on a clean clone of 9b4edd3, and `signoff run
   signoff/aligner.toml -j 6 --record` on that build gave `SIGNOFF PASS
-  aligner: 29 passed`. Its own checks, `make -k own-checks` on the same
-  build, passed but for the clock check at the slow corner (pending).
-* `aligner_narrow`: run S's `make narrow` step, started from run S's frozen
-  final database, had passed its floorplan, placement and clock tree
-  stages and was routing when this landing was made (pending). The
-  narrowed floorplan check (new notch corner, 57.0 % of the L) and pin
-  check pass on its placed database. Its last layout is release 1.0's run
-  R, whose `signoff run signoff/aligner_narrow.toml --record` gave
-  `SIGNOFF PASS aligner_narrow: 30 passed` on the old notch (run record
-  Narrowed revision on the frozen netlist).
+  aligner: 29 passed`, at 9b4edd3 and again at 0c0259d, whose sizing stage
+  found the ECO result clean and left the final database byte-identical.
+  Its own checks, `make -k own-checks` on the same build, passed but for
+  the clock check at the slow corner (pending).
+* `aligner_narrow`: run S's `make narrow`, started from run S's frozen final
+  database, with the sizing stage of 0c0259d, and `signoff run
+  signoff/aligner_narrow.toml -j 8 --record` on that build gave `SIGNOFF
+  PASS aligner_narrow: 30 passed`. Every own check passed: scan shift,
+  four-state reset of the RTL and the routed netlist, the clock check at
+  both corners, feed points, LEF, the narrowed floorplan check (new notch
+  corner) and the pin check (22 south pins moved in frozen order, notch
+  pins at the frozen coordinates).
+* The ECO stage's last round left the narrowed build at -0.673 ns of setup
+  (run record Notch rounded up, run S); the sizing stage
+  (`flow/eco_size.tcl`), which resizes cells on the extracted routes
+  without creating a net, took it to +0.063 ns with one resize.
 
 **Frozen netlist.** The frozen revision's final database
 (`build/aligner/6_final.odb` as `make final` builds it) carries
 synthesis's logical netlist, unchanged since adacd4e.
 `signoff/aligner_narrow.toml` names that database as its `[frozen]` start
-and that synthesis netlist for `equiv`; in run R `frozen` found 0 changes
-of logic, pins and pin order against run K's database, beside the 22 south
-pins that the configuration excepts.
+and that synthesis netlist for `equiv`; in run S `frozen` found 0 changes
+of logic, pins and pin order against run S's frozen database, beside the
+22 south pins that the configuration excepts.
 
 **What the release rests on.** Release 1.0 was first released from parts:
 run K is `make final views` and the own checks on a clean clone of
@@ -197,9 +209,10 @@ Open, and weaknesses:
   routing and read -0.195 ns once routed; its second round closed it. A
   round's estimate before routing is not a sign-off figure.
 * The kit's extra DRC rules, which sign-off leaves out at this size
-  (`decks.extra_rules = false`), ran once on each revision's GDS of the
-  release 1.1 candidate (the commands of `make drc-extra`): 862 rules, 0
-  markers on both. They have not run on run S's GDS or on a released GDS.
+  (`decks.extra_rules = false`), ran on each revision's GDS of run S
+  (`make drc-extra-aligner`, `make drc-extra-aligner_narrow`): 862 rules,
+  0 markers on `aligner` (3,114 s); the run on `aligner_narrow` had not
+  ended at this commit. The SRAM macros are black boxes to them.
 * Not run: the density rules, and the stricter antenna deck, which was
   started on run K's GDS and stopped at its two-hour limit in rule Ant.i
   without a result.
@@ -208,9 +221,17 @@ Open, and weaknesses:
   from `lane_half` through eight placement and fanout buffers, three of
   them `sg13g2_buf_1`, into `LANE[11]`'s adder, read from the report only;
   hold at fast is +0.037 ns.
-* `aligner_narrow` has no layout on the current outline (pending). The
-  release 1.1 candidate's narrowed revision, on the old notch, had setup
-  +0.055 ns through three `sg13g2_buf_1` placement buffers.
+* Run S, `aligner_narrow`: setup at slow is +0.063 ns, on a reset fanout
+  path from `core_rst_n` through three `sg13g2_buf_1` buffers, each over
+  0.14 pF, and one `sg13g2_buf_2`, read from the report only; hold at
+  fast is +0.050 ns.
+* The ECO's `repair_design` counts an antenna diode as a load against
+  Liberty's fanout limit of 8, where sign-off does not, and splits such a
+  net with the smallest buffer; in run S's narrowed build its three rounds
+  strung three `sg13g2_buf_1` on one reset net and ended at -0.673 ns. The
+  sizing stage mends the result, not the cause: the ECO's rounds are
+  unchanged, since changing them would change the frozen revision's
+  signed-off layout.
 
 ## Tools
 
@@ -232,7 +253,7 @@ macro moved into the notch and on a notch rounded down).
 | command | what it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan flops, power grid, placement into `build/aligner` |
-| `make final` | clock tree, routing, the ECO stage on the routed database, fill and GDS |
+| `make final` | clock tree, routing, the ECO stage and the sizing stage on the routed database, fill and GDS |
 | `make views` | hand-off views into `build/aligner/views`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode |
 | `make narrow` | the narrowed revision into `build/aligner_narrow`, from the frozen final database, with its views |
 | `make signoff` | both revisions to GDS and views, `signoff run` on `signoff/aligner.toml` and `signoff/aligner_narrow.toml`, and the own checks of both (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
