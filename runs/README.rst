@@ -258,6 +258,6 @@ up to whole sites and rows (``notch.rst``).
      - 0
      - +0.037 and +0.050
      - 0
-     - 0 (main rules both, extra rules frozen), 0 antenna
+     - 0 (main and extra rules, both), 0 antenna
      - 3.123 and 2.910 mm2 L, 54.0 and 58.1 % routed; 57.14 and 57.43 mW, clock 9.15 and 9.17 mW
      - notch.rst

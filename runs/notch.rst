@@ -439,4 +439,9 @@ By class (``notch/classes_aligner_narrow.txt``): 1,507 clock tree buffers
 take 8.82 mW, with no dummy load.
 
 The kit's extra DRC rules on this GDS (``make drc-extra-aligner_narrow
-THREADS=8``) had not ended when this record was written.
+THREADS=8``, ``notch/extra_drc_aligner_narrow.txt``)::
+
+    PASS  drc          3 of 3 items passed, 3114 s
+
+with 862 KLayout rules and no marker in any of the nine marker files.
+The SRAM macros are black boxes to it, and density was not checked.

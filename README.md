@@ -211,8 +211,8 @@ Open, and weaknesses:
 * The kit's extra DRC rules, which sign-off leaves out at this size
   (`decks.extra_rules = false`), ran on each revision's GDS of run S
   (`make drc-extra-aligner`, `make drc-extra-aligner_narrow`): 862 rules,
-  0 markers on `aligner` (3,114 s); the run on `aligner_narrow` had not
-  ended at this commit. The SRAM macros are black boxes to them.
+  0 markers on both (3,114 s each). The SRAM macros are black boxes to
+  them.
 * Not run: the density rules, and the stricter antenna deck, which was
   started on run K's GDS and stopped at its two-hour limit in rule Ant.i
   without a result.
