@@ -594,6 +594,13 @@ proc size_routed_leaves {sinks} {
 # nearest to 0.12 ns before the mean without putting its latest beyond
 # 0.2 ns after it; with no such master it keeps none. Arrivals carry the
 # late derate of 5 %, so the bounds are scaled by it.
+# Which branches are early is read on the extraction before any cell goes
+# in. A lift leaves the net above it estimated from placement until it is
+# routed, and in run S's frozen build, which read each branch in turn, a
+# branch 0.265 ns early on the extraction was read as within the bound
+# after a branch under the same buffer had been lifted. It kept no cell and
+# held the earliest register of the routed clock check
+# (u_store1.tpl_data[15], 0.26 ns before the mean).
 set routed_lift_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set routed_lift_early 0.20
 set routed_lift_target 0.12
@@ -633,15 +640,21 @@ proc lift_early_branches {sinks} {
         }
         dict lappend groups [$parent getName] $pin
     }
-    set lines {}
-    set lifted 0
+    # The branches to lift are read on the extraction before any cell goes
+    # in.
+    set candidates [dict create]
     dict for {name pins} $groups {
         set arrivals [lmap pin $pins {routed_arrival $pin clk slow}]
         set earliest [tcl::mathfunc::min {*}$arrivals]
-        if {$earliest >= $early} {
-            continue
+        if {$earliest < $early} {
+            dict set candidates $name [list $earliest [tcl::mathfunc::max {*}$arrivals]]
         }
-        set latest [tcl::mathfunc::max {*}$arrivals]
+    }
+    set lines {}
+    set lifted 0
+    dict for {name range} $candidates {
+        set pins [dict get $groups $name]
+        lassign $range earliest latest
         set input [sta::find_pin $name/A]
         set location [cell_location $name]
         set cell [insert_delay [lindex $routed_lift_cells 0] $location clock_lift clock_lift_net -load_pins $input]
@@ -683,6 +696,172 @@ proc lift_early_branches {sinks} {
     return $lines
 }
 
+# LATE GATED BRANCHES
+# The tree stage chooses each gate's delay cells on the placement estimate.
+# In run S's frozen build the routed spread of clk at slow was 0.553 ns
+# once the early branches had been lifted, and the late side was the 363
+# registers of u_match_array.u_lane_gate's fourth copy: 0.136 to 0.298 ns
+# after the mean on the routed database before the ECO, behind an
+# sg13g2_dlygate4sd3_1 and an sg13g2_buf_4 of the tree stage. A gate
+# whose latest register comes more than 0.2 ns after the mean of clk has
+# the delay cells behind its output sized again: every combination of the
+# delay masters is tried on the first two, and the gate keeps the one that
+# brings its latest register nearest to 0.12 ns after the mean without
+# putting its earliest more than 0.2 ns before it. A swap keeps every
+# net's extraction. Arrivals carry the late derate of 5 %, so the bounds
+# are scaled by it.
+set routed_trim_late 0.20
+set routed_trim_target 0.12
+set routed_trim_early 0.20
+
+# The delay cells of the tree stage that follow a gate's output one after
+# the other, each the only load of the net before it.
+proc gate_delay_chain {gate} {
+    global routed_delay_cells
+    set chain {}
+    set net [[$gate findITerm GCLK] getNet]
+    while {$net ne "NULL"} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![string match clock_delay* [$inst getName]] \
+                || [lsearch -exact $routed_delay_cells [[$inst getMaster] getName]] < 0} {
+            break
+        }
+        lappend chain [$inst getName]
+        set net [[$inst findITerm X] getNet]
+    }
+    return $chain
+}
+
+# The register clock pins that a gate's output reaches through buffers and
+# delay cells, as the timer's pins.
+proc pins_behind {gate sink_names} {
+    set pins {}
+    set front [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $front] > 0} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set name [$inst getName]/[[$iterm getMTerm] getName]
+            if {[dict exists $sink_names $name]} {
+                lappend pins [dict get $sink_names $name]
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                lappend front [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $pins
+}
+
+proc trim_late_gates {sinks} {
+    global routed_delay_cells routed_trim_late routed_trim_target routed_trim_early
+    set derate 1.05
+    set mean [routed_mean [dict get $sinks clk] clk slow]
+    set late [expr {$mean + $derate * $routed_trim_late}]
+    set target [expr {$mean + $derate * $routed_trim_target}]
+    set early [expr {$mean - $derate * $routed_trim_early}]
+    set sink_names [dict create]
+    foreach pin [dict get $sinks clk] {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set sink_names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $pin
+    }
+
+    set lines {}
+    set gates 0
+    set late_gates 0
+    set trimmed 0
+    foreach gate [[ord::get_db_block] getInsts] {
+        if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+            continue
+        }
+        set pins [pins_behind $gate $sink_names]
+        if {[llength $pins] == 0} {
+            continue
+        }
+        incr gates
+        set arrivals [lmap pin $pins {routed_arrival $pin clk slow}]
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        if {$latest <= $late} {
+            continue
+        }
+        incr late_gates
+        set chain [lrange [gate_delay_chain $gate] 0 1]
+        if {[llength $chain] == 0} {
+            lappend lines [format "gate %s: %d pins %.3f to %.3f ns, late with no delay cell behind it" \
+                [$gate getName] [llength $pins] $earliest $latest]
+            continue
+        }
+        set original [lmap name $chain {master_of $name}]
+        set combinations {{}}
+        foreach name $chain {
+            set longer {}
+            foreach combination $combinations {
+                foreach master $routed_delay_cells {
+                    lappend longer [list {*}$combination $master]
+                }
+            }
+            set combinations $longer
+        }
+        set best $original
+        set best_error [expr {abs($latest - $target)}]
+        set best_range [list $earliest $latest]
+        foreach combination $combinations {
+            foreach name $chain master $combination {
+                if {[master_of $name] ne $master} {
+                    swap_master $name $master
+                }
+            }
+            set after [lmap pin $pins {routed_arrival $pin clk slow}]
+            set low [tcl::mathfunc::min {*}$after]
+            set high [tcl::mathfunc::max {*}$after]
+            if {$low >= $early && abs($high - $target) < $best_error} {
+                set best $combination
+                set best_error [expr {abs($high - $target)}]
+                set best_range [list $low $high]
+            }
+        }
+        foreach name $chain master $best {
+            if {[master_of $name] ne $master} {
+                swap_master $name $master
+            }
+        }
+        if {$best eq $original} {
+            lappend lines [format "gate %s: %d pins %.3f to %.3f ns, no masters for %s bring them nearer %.3f ns" \
+                [$gate getName] [llength $pins] $earliest $latest [join $chain { and }] $target]
+            continue
+        }
+        incr trimmed
+        lappend lines [format "gate %s: %d pins %.3f to %.3f ns, %s from %s to %s, %.3f to %.3f ns" \
+            [$gate getName] [llength $pins] $earliest $latest [join $chain { and }] \
+            [join $original { and }] [join $best { and }] {*}$best_range]
+    }
+    if {$::routed_marked} {
+        reread_extracted
+    }
+    lappend lines [format "late gates: clk mean %.3f ns, %d gates, %d of them late, delay cells sized again behind %d" \
+        $mean $gates $late_gates $trimmed]
+    foreach line $lines {
+        puts $line
+    }
+    return $lines
+}
+
 proc balance_routed_clocks {report spef_prefix} {
     global sram_advance routed_spef_prefix
     set start [clock milliseconds]
@@ -690,10 +869,11 @@ proc balance_routed_clocks {report spef_prefix} {
     set sinks [routed_clock_sinks]
     set before [routed_clock_figures $sinks]
     set leaf_lines [size_routed_leaves $sinks]
+    set trim_lines [trim_late_gates $sinks]
     set lift_lines [lift_early_branches $sinks]
     set axil_before [axil_offset $sinks slow]
 
-    set lines [list {*}$leaf_lines {*}$lift_lines {*}[balance_axil_port $sinks]]
+    set lines [list {*}$leaf_lines {*}$trim_lines {*}$lift_lines {*}[balance_axil_port $sinks]]
 
     # SRAM pins in pairs share a branch buffer, so a cell that one of them
     # gains or loses moves the other. The pins are balanced again while a
