@@ -862,6 +862,94 @@ proc trim_late_gates {sinks} {
     return $lines
 }
 
+# LATE SRAM BRANCHES
+# An SRAM clock pin with no delay cell of its own cannot be made earlier by
+# the delay cells below. In run T's narrowed build the clock pins of
+# u_store0.u_img0 and u_store1.u_img0 had none and read 0.745 ns ahead of
+# the mean of clk in the ECO, and 0.682 ns in the clock check, against the
+# specification's 0.7 ns: the clock check's nominal extraction read 0.06
+# to 0.09 ns less lead than the ECO's on both builds. Their branch runs
+# from the SRAM hub through three sg13g2_buf_8 repeaters, each with about
+# 300 um of wire, to an sg13g2_buf_16 beside the macros. A pin with no
+# cell of its own and less than 0.8 ns of lead has each buffer of its
+# branch that drives one load, from its own driver up, swapped to
+# sg13g2_buf_16, and each swap is kept if it brings the pin nearer its
+# target.
+set sram_least_lead 0.8
+set sram_repeater_master sg13g2_buf_16
+
+proc speed_late_sram_branches {pins target} {
+    global sram_least_lead sram_repeater_master sram_advance
+    set mean [expr {$target + $sram_advance}]
+    set lines {}
+    set tried 0
+    set swapped 0
+    foreach pin $pins {
+        if {[own_delay_cell $pin] ne ""} {
+            continue
+        }
+        set start [routed_arrival $pin clk slow]
+        if {$mean - $start >= $sram_least_lead} {
+            continue
+        }
+        # The branch's buffers, from the pin's driver up to the first that
+        # drives more than one load above it.
+        set chain {}
+        set iterm [sta::sta_to_db_pin $pin]
+        while {1} {
+            set inst [clock_driver $iterm]
+            if {$inst eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                break
+            }
+            lappend chain [$inst getName]
+            set iterm [$inst findITerm A]
+            set above [clock_driver $iterm]
+            if {$above eq "NULL"} {
+                break
+            }
+            set loads 0
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads > 1} {
+                break
+            }
+        }
+        set arrival $start
+        set notes {}
+        foreach name $chain {
+            set original [master_of $name]
+            if {$original eq $sram_repeater_master} {
+                continue
+            }
+            incr tried
+            swap_master $name $sram_repeater_master
+            set trial [routed_arrival $pin clk slow]
+            if {abs($trial - $target) < abs($arrival - $target)} {
+                incr swapped
+                lappend notes [format "%s from %s to %s, %.3f ns" $name $original $sram_repeater_master $trial]
+                set arrival $trial
+            } else {
+                swap_master $name $original
+                lappend notes [format "%s kept as %s (%.3f ns with %s)" $name $original $trial $sram_repeater_master]
+            }
+        }
+        lappend lines [format "%s: %.3f ns ahead with no cell of its own, branch %s; %s; %.3f ns ahead" \
+            [get_full_name $pin] [expr {$mean - $start}] [join $chain { < }] \
+            [expr {[llength $notes] ? [join $notes {, }] : "nothing to swap"}] [expr {$mean - $arrival}]]
+    }
+    if {$::routed_marked} {
+        reread_extracted
+    }
+    lappend lines [format "late SRAM branches: %d buffers tried, %d swapped" $tried $swapped]
+    foreach line $lines {
+        puts $line
+    }
+    return $lines
+}
+
 proc balance_routed_clocks {report spef_prefix} {
     global sram_advance routed_spef_prefix
     set start [clock milliseconds]
@@ -879,6 +967,7 @@ proc balance_routed_clocks {report spef_prefix} {
     # gains or loses moves the other. The pins are balanced again while a
     # pass changes a cell.
     set target [expr {[routed_mean [dict get $sinks clk] clk slow] - $sram_advance}]
+    lappend lines {*}[speed_late_sram_branches [dict get $sinks macros] $target]
     for {set pass 1} {$pass <= 3} {incr pass} {
         lassign [balance_sram_pins [dict get $sinks macros] $target] changed pass_lines
         foreach line $pass_lines {
