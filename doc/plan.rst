@@ -610,12 +610,20 @@ An SRAM clock pin more than 0.1 ns from its 1.0 ns advance has its own delay
 cell swapped, added beside the pin or removed. Before these balances the
 same round sizes each buffer that drives register clock pins on its
 extracted load (``sg13g2_buf_2`` up to 64 fF, about 140 ps of slew at the
-typical corner against the limit of 150 ps), and gives a buffer above the
-leaves whose earliest register lies more than 0.2 ns before the mean of
-``clk`` one delay cell in front of it, chosen so that its earliest register
-comes nearest to 0.12 ns before the mean and its latest stays within 0.2 ns
-after it, since the routed wires spread the registers wider than the
-placement estimate.
+typical corner against the limit of 150 ps). It then treats both ends of
+the spread of ``clk``, since the routed wires spread the registers wider
+than the placement estimate. A clock gate whose latest register lies more
+than 0.2 ns after the mean has the delay cells behind its output swapped
+among the delay masters, so that its latest register comes nearest to
+0.12 ns after the mean and its earliest stays within 0.2 ns before it. A
+buffer above the leaves whose earliest register lies more than 0.2 ns
+before the mean, read on the extraction before any cell is added, gets
+one delay cell in front of it, chosen so that its earliest register comes
+nearest to 0.12 ns before the mean and its latest stays within 0.2 ns
+after it. An SRAM clock pin with no delay cell of its own and less than
+0.8 ns of lead on the flow's extraction has the single-load buffers of its
+branch swapped to ``sg13g2_buf_16`` where that brings it nearer its
+target.
 
 The own clock check holds the routed tree to these targets.
 
@@ -852,7 +860,7 @@ trees, repair buffers and routes are made anew on the new floorplan.
   edge) and are 79 um shorter, so the chip's feed rows at y = 100 + 200 k um
   still cross every strap. The Metal5 straps over each SRAM move with
   strip 0.
-* Utilization. In run S the placed cells and macros took 1.658 mm2 of the
+* Utilization. In runs S and T the placed cells and macros took 1.658 mm2 of the
   2.910 mm2 L, 57.0 % (53.0 % frozen), and 58.1 % once routed with the
   tree, repair and hold buffers and the diodes, against 54.0 % routed on
   the frozen outline. The floorplan check
@@ -865,10 +873,10 @@ trees, repair buffers and routes are made anew on the new floorplan.
   macro, with a fifth of its sites open, holds the unit in the band during
   global placement, and is removed after it.
 
-.. figure:: ../runs/notch/aligner_narrow/layout.png
+.. figure:: ../runs/late_gates/aligner_narrow/layout.png
    :width: 100%
 
-   ``aligner_narrow`` routed, run S (run record Notch rounded up, run S):
+   ``aligner_narrow`` routed, run T (run record Late gated branches, run T):
    strip 0 on the new south edge, the array band of 108 rows between the
    halos, strip 1, the north band and the score pair unchanged, and the
    notch free.

@@ -261,3 +261,13 @@ up to whole sites and rows (``notch.rst``).
      - 0 (main and extra rules, both), 0 antenna
      - 3.123 and 2.910 mm2 L, 54.0 and 58.1 % routed; 57.14 and 57.43 mW, clock 9.15 and 9.17 mW
      - notch.rst
+   * - late gated branches, run T: make route THREADS=8 on a clean clone, the later stages and sign-off runs on that build
+     - 313d3fc (frozen), 32c9a04 (narrowed from its ECO on)
+     - sign-off and own checks, both revisions; the narrowed builds of 313d3fc and 32c9a04 miss the clock check's SRAM window at slow
+     - +0.126 and +0.149
+     - 0
+     - +0.035 and +0.019
+     - 0
+     - 0 (main rules, both; extra rules, frozen), 0 antenna
+     - 3.123 and 2.910 mm2 L; 57.15 and 57.26 mW, clock 9.16 and 9.15 mW; clk spread 0.416 and 0.493 ns at slow; narrowed SRAM lead 0.675 ns missed
+     - late_gates.rst

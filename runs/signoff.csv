@@ -1,31 +1,31 @@
 name,figure,value
 aligner,bench_products,16
 aligner,bench_site_cycles,18525
-aligner,cell_area_um2,928512
+aligner,cell_area_um2,927828
 aligner,core_area_um2,3.40609e+06
 aligner,die_area_um2,3.49152e+06
 aligner,excepted_endpoints,0
 aligner,exceptions,4
-aligner,hold_slack_ns,0.037226
+aligner,hold_slack_ns,0.035419
 aligner,period_ns,7.518
-aligner,power_mw,57.1402
-aligner,setup_slack_ns,0.035429
+aligner,power_mw,57.1504
+aligner,setup_slack_ns,0.126442
 aligner,site_overhead_cycles,29
 aligner,synth_cells,35641
 aligner,timed_endpoints,31836
-aligner,wire_length_um,2.7113e+06
+aligner,wire_length_um,2.711e+06
 aligner_narrow,bench_products,16
 aligner_narrow,bench_site_cycles,18525
-aligner_narrow,cell_area_um2,931373
+aligner_narrow,cell_area_um2,930972
 aligner_narrow,core_area_um2,3.19447e+06
 aligner_narrow,die_area_um2,3.27837e+06
 aligner_narrow,excepted_endpoints,0
 aligner_narrow,exceptions,4
-aligner_narrow,hold_slack_ns,0.050031
+aligner_narrow,hold_slack_ns,0.018977
 aligner_narrow,period_ns,7.518
-aligner_narrow,power_mw,57.43
-aligner_narrow,setup_slack_ns,0.062696
+aligner_narrow,power_mw,57.2558
+aligner_narrow,setup_slack_ns,0.148966
 aligner_narrow,site_overhead_cycles,29
 aligner_narrow,synth_cells,35641
 aligner_narrow,timed_endpoints,31856
-aligner_narrow,wire_length_um,2.70642e+06
+aligner_narrow,wire_length_um,2.70055e+06

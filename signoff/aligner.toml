@@ -2,7 +2,7 @@ include = ["signoff/aligner.limits.toml", "signoff/aligner.sources.toml"]
 design = "design.json"
 
 # The database that make builds here is the frozen netlist of the
-# narrowed revision. Its last sign-off is run S's, on its build at 0c0259d.
+# narrowed revision. Its last sign-off is run T's, on its build at 313d3fc.
 [files]
 synth = "build/aligner/1_synth.v"
 odb = "build/aligner/6_final.odb"

@@ -12,23 +12,25 @@ outline, delivered in two revisions: `aligner`, the frozen outline, and
 whose south edge lies 79.38 um further north for the next stepping's
 frame-store controller.
 
-**Current build, run S.** The notch is the stage-correction block's share
-rounded up to whole sites and rows (RTL freeze and outline, below). Every
-earlier layout, release 1.0's too, rounded it to the nearest, which left
-the L 1.512 um inside that share along the notch's south edge (run record
-Notch rounded up, run S). Run S laid out both revisions again from a clean
-clone of 9b4edd3, with the sizing stage of 0c0259d added before the final
-stages, and signed both off: `signoff run signoff/aligner.toml -j 6
---record` gave `SIGNOFF PASS aligner: 29 passed` and `signoff run
+**Current build, run T.** The notch is the stage-correction block's share
+rounded up to whole sites and rows (RTL freeze and outline, below; run
+record Notch rounded up, run S). Run T laid out both revisions again with
+the ECO's clock balance of 313d3fc, which also treats late gated branches,
+and of 32c9a04 on the narrowed revision, which also sizes the repeaters of
+a late SRAM branch (run record Late gated branches, run T). `aligner` is
+signed off: `signoff run signoff/aligner.toml -j 6 --record` gave
+`SIGNOFF PASS aligner: 29 passed` and every own check passes, with the
+spread of `clk` at the slow corner at 0.416 ns against the
+specification's 0.5 ns. `aligner_narrow` is not signed off: `signoff run
 signoff/aligner_narrow.toml -j 8 --record` gave `SIGNOFF PASS
-aligner_narrow: 30 passed`, with release 1.1's power goals met on both.
-One item is open and stands in `signoff/pending`: the own clock check
-misses at the slow corner on `aligner` (`clk` spread 0.553 ns against the
-specification's 0.5 ns); on `aligner_narrow` it passes (0.454 ns).
+aligner_narrow: 30 passed`, but its own clock check misses at the slow
+corner, where the latest SRAM clock pin, `u_store0.u_tpl`'s, leads the
+registers' mean by 0.675 ns against the specification's 0.7 ns; that
+item stands in `signoff/pending`. Its `clk` spread passes at 0.493 ns. Release 1.1's power goals are met on both.
 
-| `aligner`, run S | `aligner_narrow`, run S |
+| `aligner`, run T | `aligner_narrow`, run T |
 |---|---|
-| ![routed aligner, run S](runs/notch/aligner/layout.png) | ![routed aligner_narrow, run S](runs/notch/aligner_narrow/layout.png) |
+| ![routed aligner, run T](runs/late_gates/aligner/layout.png) | ![routed aligner_narrow, run T](runs/late_gates/aligner_narrow/layout.png) |
 
 **Release 1.0** is commit b2f5fb6, and it is signed off on both revisions
 with the notch rounded down: `signoff run --release` gave `SIGNOFF PASS
@@ -43,50 +45,44 @@ Release 1.0 is built from b2f5fb6 or 1ffaace.
 **Release 1.1 (clock power; deferred, not declared).** The clock tree is
 rebuilt to cut its power (specification, Clocks and resets; run record
 Clock power): levels of eight loads built by the flow, no dummy loads,
-each buffer sized to its load, and the `axil_clk` and SRAM delay cells and
-the clock leaves balanced, sized or lifted again on the routed database.
-Both configurations carry goals of `clock_power_mw` at most 13 mW and
-`power_mw` at most 62 mW. The candidate run (7d406e1, run record Release
-1.1 candidate run) met both goals on both revisions and missed the own
-clock check at slow (0.532 and 0.539 ns). Run S, which adds the ECO's lift
-of early branches, meets both goals on `aligner` (57.14 and 9.15 mW) and
-on `aligner_narrow` (57.43 and 9.17 mW). It misses the clock check on
-`aligner` by more (0.553 ns): the late gated branches now set the spread,
-and the ECO does not treat them. On `aligner_narrow` the check passes
-(0.454 ns).
+each buffer sized to its load, and the `axil_clk` and SRAM delay cells,
+the clock leaves, the late gates' delay cells and the early branches
+balanced, sized or lifted again on the routed database. Both
+configurations carry goals of `clock_power_mw` at most 13 mW and
+`power_mw` at most 62 mW. Run T meets both goals on `aligner` (57.15 and
+9.16 mW) and on `aligner_narrow` (57.26 and 9.15 mW).
 
 ## Targets and results
 
-Sign-off figures are run S's sign-off runs on its builds (run record Notch
-rounded up, run S): `aligner` built at 9b4edd3 and signed off again at
-0c0259d on the same final database, `aligner_narrow` built with the
-sizing stage of 0c0259d, each on the final database with extracted
-parasitics and 5 % OCV. Own-check figures are run S's own checks on those
-builds. Both revisions share one netlist, so the function rows hold for
-both.
+Sign-off figures are run T's sign-off runs on its builds (run record Late
+gated branches, run T): `aligner` built at 313d3fc, whose ECO result the
+ECO of 32c9a04 gives again byte for byte, and `aligner_narrow` built at
+32c9a04, each on the final database with extracted parasitics and 5 %
+OCV. Own-check figures are run T's own checks on those builds. Both
+revisions share one netlist, so the function rows hold for both.
 
-| target | specification | `aligner`, run S | `aligner_narrow`, run S | source |
+| target | specification | `aligner`, run T | `aligner_narrow`, run T | source |
 |---|---|---|---|---|
-| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup +0.035 ns | setup +0.063 ns | sign-off `slack` |
+| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup +0.126 ns | setup +0.149 ns | sign-off `slack` |
 | AXI4-Lite clock | 66.5 MHz, synchronous to `clk` | within the same figure | within the same figure | sign-off `slack` |
-| hold | uncertainty 50 ps, slow and fast | +0.037 ns fast, +0.101 ns slow | +0.050 ns fast, +0.126 ns slow | sign-off `slack` |
-| scan shift | 25 MHz | setup +14.84 ns, hold +0.037 ns | setup +15.46 ns, hold +0.050 ns | sign-off `slack`, mode `shift` |
+| hold | uncertainty 50 ps, slow and fast | +0.035 ns fast, +0.101 ns slow | +0.019 ns fast, +0.123 ns slow | sign-off `slack` |
+| scan shift | 25 MHz | setup +14.84 ns, hold +0.035 ns | setup +15.20 ns, hold +0.044 ns | sign-off `slack`, mode `shift` |
 | uncertainty, port budgets, modes | as the locked limits | `sdc`, `constrained`, `exceptions`, `corners` pass | the same pass | sign-off |
 | products per cycle | 16 to 32 | 16 | 16 | bench workload, sign-off `goals` |
 | site overhead | under 300 cycles | 29 cycles (18,525 - 18,496) | 29 cycles | bench workload, sign-off `goals` |
 | die area (bounding box) | frozen: at most 3,491,516 um2; narrowed: at most 3,282,024 um2 | 3,491,515 um2 | 3,278,370 um2 | sign-off `goals` |
 | cells | about 32,000 | 34,335 without buffers and ties (35,641 in all) | the same netlist | sign-off `size` |
 | utilization of the L | frozen 50 % at sizing; narrowed about 55 % (plan: 56.7 % placed) | 53.0 % placed, 54.0 % routed | 57.0 % placed, 58.1 % routed | own floorplan and clock checks |
-| clock tree | specification, Clocks and resets: spread 0.5 ns, SRAMs 0.7 to 1.3 ns ahead, `axil_clk` within 0.2 ns | **spread 0.553 ns slow (missed, pending)**, 0.209 ns fast; SRAMs 0.783 to 0.911 ns ahead; `axil_clk` +0.045 ns; insertion 2.22 ns at slow | spread 0.454 ns slow, 0.223 ns fast; SRAMs 0.827 to 0.918 ns ahead; `axil_clk` +0.076 ns; insertion 2.32 ns at slow | own clock check |
-| clock slew | 150 ps at typical | 130.4 ps | 130.7 ps | sign-off `clocks` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 0.491 of 0.595 ns, capacitance 273.2 of 300 fF | no pin over; worst slew 0.514 of 0.595 ns, capacitance 48.8 of 64 fF (an SRAM output) | sign-off `electrical` |
+| clock tree | specification, Clocks and resets: spread 0.5 ns, SRAMs 0.7 to 1.3 ns ahead, `axil_clk` within 0.2 ns | spread 0.416 ns slow, 0.199 ns fast; SRAMs 0.779 to 0.907 ns ahead; `axil_clk` +0.049 ns; insertion 2.22 ns at slow | **SRAMs 0.675 to 0.852 ns ahead at slow (missed, pending)**, 0.267 to 0.394 ns at fast; spread 0.493 ns slow, 0.227 ns fast; `axil_clk` +0.070 ns; insertion 2.17 ns at slow | own clock check |
+| clock slew | 150 ps at typical | 130.4 ps | 128.9 ps | sign-off `clocks` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 0.491 of 0.595 ns, capacitance 272.4 of 300 fF | no pin over; worst slew 0.562 of 0.595 ns, capacitance 266.6 of 300 fF | sign-off `electrical` |
 | parasitics | every loaded net extracted | met | met | sign-off `parasitics` |
-| power | reported; release 1.1 goal at most 62 mW | 57.1 mW | 57.4 mW | sign-off `power`, `goals` |
-| clock network power | reported; release 1.1 goal at most 13 mW | 9.15 mW | 9.17 mW | sign-off `clock_power_mw`, `goals` |
-| static IR drop | 3 % per rail, fed at the chip's 200 um rows | 0.144 % VDD, 0.100 % VSS | 0.190 % VDD, 0.187 % VSS | sign-off `ir` |
+| power | reported; release 1.1 goal at most 62 mW | 57.15 mW | 57.26 mW | sign-off `power`, `goals` |
+| clock network power | reported; release 1.1 goal at most 13 mW | 9.16 mW | 9.15 mW | sign-off `clock_power_mw`, `goals` |
+| static IR drop | 3 % per rail, fed at the chip's 200 um rows | 0.144 % VDD, 0.100 % VSS | 0.207 % VDD, 0.336 % VSS | sign-off `ir` |
 | DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antenna violations | the same | sign-off `drc`, `lvs`, `antenna` |
 | netlist against RTL | equal | `rtl`, `equiv`, `gatesim` pass | `rtl`, `equiv`, `gatesim` pass | sign-off |
-| narrowed netlist frozen | logic, pins and pin order kept; only the 22 south pins move | - | `frozen`: 0 changes of logic, pins and order against run S's frozen database, 22 excepted south pins | sign-off `frozen`, own pin check |
+| narrowed netlist frozen | logic, pins and pin order kept; only the 22 south pins move | - | `frozen`: 0 changes of logic, pins and order against run T's frozen database, 22 excepted south pins | sign-off `frozen`, own pin check |
 | coverage, mutants | 90 % lines and branches; 85 % of mutants | lines 99.4 %, branches 98.5 %; 29 of 30 and 20 of 20 control mutants | the same | sign-off |
 | scan chains, reset | every chain shifts; no control output unknown after reset | 8 chains of 7,740 flops shift; 8 control outputs known on the RTL and the routed netlist | the same, on its own routed netlist | own checks |
 | hand-off LEF | origin at the die's corner, SIZE of the bounding box, the L on OVERLAP, notch free | passes | passes | own LEF check |
@@ -117,7 +113,7 @@ specification's limit on its bounding box.
 | notch | 805.92 x 457.38 (1,679 sites by 121 rows), against a share of 805.536 x 455.112 |
 | die_area_um2 (bounding box) | 3,491,515 |
 | area of the L | 3,122,904 um2 |
-| utilization of the L, placed | 53.0 % (run S, `flow/check_floorplan.tcl`) |
+| utilization of the L, placed | 53.0 % (runs S and T, `flow/check_floorplan.tcl`) |
 
 The narrowed revision, `aligner_narrow`, starts at y0 = 79.38 um with the
 same frame, north edge and notch (specification, Narrowed revision). Its
@@ -130,36 +126,47 @@ it was rounded up.
 
 ## Status
 
-Both revisions are signed off on the current outline (run S); the own
-clock check misses at slow on `aligner` (pending). Release 1.0 (above) is
-signed off on the notch rounded down.
+`aligner` is signed off on the current outline (run T), and every own
+check passes on it. `aligner_narrow` passes sign-off but misses the own
+clock check's SRAM window at slow (pending), so it is not signed off.
+Release 1.0 (above) is signed off on the notch rounded down.
 
-* `aligner`: run S built it with `make signoff THREADS=8
-  SIGNOFF_FLAGS=--record` on a clean clone of 9b4edd3, and `signoff run
-  signoff/aligner.toml -j 6 --record` on that build gave `SIGNOFF PASS
-  aligner: 29 passed`, at 9b4edd3 and again at 0c0259d, whose sizing stage
-  found the ECO result clean and left the final database byte-identical.
-  Its own checks, `make -k own-checks` on the same build, passed but for
-  the clock check at the slow corner (pending).
-* `aligner_narrow`: run S's `make narrow`, started from run S's frozen final
-  database, with the sizing stage of 0c0259d, and `signoff run
-  signoff/aligner_narrow.toml -j 8 --record` on that build gave `SIGNOFF
-  PASS aligner_narrow: 30 passed`. Every own check passed: scan shift,
-  four-state reset of the RTL and the routed netlist, the clock check at
-  both corners, feed points, LEF, the narrowed floorplan check (new notch
-  corner) and the pin check (22 south pins moved in frozen order, notch
-  pins at the frozen coordinates).
-* The ECO stage's last round left the narrowed build at -0.673 ns of setup
-  (run record Notch rounded up, run S); the sizing stage
-  (`flow/eco_size.tcl`), which resizes cells on the extracted routes
-  without creating a net, took it to +0.063 ns with one resize.
+* `aligner`: run T built it on a clean clone of 06f46ca through routing
+  (`make route OUT=build/aligner THREADS=8`), and with the clone at
+  313d3fc the ECO, sizing, final and view stages (`make final views`).
+  `signoff run signoff/aligner.toml -j 6 --record` on that build gave
+  `SIGNOFF PASS aligner: 29 passed`, and `make -k own-checks
+  OUT=build/aligner THREADS=2` passed: scan shift, four-state reset of the
+  RTL and the routed netlist, the clock check at both corners (`clk`
+  spread 0.416 ns at slow, 0.199 ns at fast), feed points and LEF. The
+  ECO of 32c9a04, run again on a copy of that build, wrote the same ECO
+  database byte for byte, so its final database (md5 `295c9807...`) is
+  that of 32c9a04 too.
+* `aligner_narrow`: run T's `make narrow THREADS=8` started from that
+  frozen final database at 313d3fc; its ECO and later stages ran again at
+  32c9a04, whose ECO also sizes the repeaters of a late SRAM branch, after
+  the first build missed the SRAM window of the clock check at slow
+  (0.682 ns against 0.7 ns; run record Late gated branches, run T).
+  `signoff run signoff/aligner_narrow.toml -j 8 --record` on the build of
+  32c9a04 gave `SIGNOFF PASS aligner_narrow: 30 passed`. The own checks
+  passed but for the clock check at slow: scan shift, four-state reset of
+  the RTL and the routed netlist, the clock check at fast, feed points,
+  LEF, the narrowed floorplan check and the pin check (22 south pins moved
+  in frozen order, notch pins at the frozen coordinates). At slow the
+  `clk` spread passes (0.493 ns) and the SRAM clock pins lead the
+  registers' mean by 0.675 to 0.852 ns against 0.7 to 1.3 ns (pending):
+  the latest, `u_store0.u_tpl`'s, has no delay cell of its own, and the
+  ECO read it 0.846 ns ahead on its own extraction.
+* The build was made in stages on one clone, not by one `make signoff`
+  from a clean checkout; each stage's content stamps tie it to the files
+  of the commit named.
 
 **Frozen netlist.** The frozen revision's final database
 (`build/aligner/6_final.odb` as `make final` builds it) carries
 synthesis's logical netlist, unchanged since adacd4e.
 `signoff/aligner_narrow.toml` names that database as its `[frozen]` start
-and that synthesis netlist for `equiv`; in run S `frozen` found 0 changes
-of logic, pins and pin order against run S's frozen database, beside the
+and that synthesis netlist for `equiv`; in run T `frozen` found 0 changes
+of logic, pins and pin order against run T's frozen database, beside the
 22 south pins that the configuration excepts.
 
 **What the release rests on.** Release 1.0 was first released from parts:
@@ -177,7 +184,8 @@ it), `record` passing on both, and every own check of both revisions
 passing with the figures of runs K and R. A clean `make signoff` took
 about three hours at `THREADS=8` on the 15 cores of that run's machine;
 run S's machine, also of 15 cores, took 3 h 15 min for the frozen build
-alone.
+alone, and run T's, of 15 cores too, 1 h 45 min for the frozen build to
+GDS and views.
 
 Closed in closure (runs E, G and K), and held in run R:
 
@@ -209,29 +217,32 @@ Open, and weaknesses:
   routing and read -0.195 ns once routed; its second round closed it. A
   round's estimate before routing is not a sign-off figure.
 * The kit's extra DRC rules, which sign-off leaves out at this size
-  (`decks.extra_rules = false`), ran on each revision's GDS of run S
-  (`make drc-extra-aligner`, `make drc-extra-aligner_narrow`): 862 rules,
-  0 markers on both (3,114 s each). The SRAM macros are black boxes to
-  them.
+  (`decks.extra_rules = false`), ran on run T's frozen GDS (`make
+  drc-extra-aligner`: 862 rules, 0 markers, 2,070 s) and on run S's
+  narrowed GDS (0 markers); run T's narrowed GDS has not had them. The
+  SRAM macros are black boxes to them.
 * Not run: the density rules, and the stricter antenna deck, which was
   started on run K's GDS and stopped at its two-hour limit in rule Ant.i
   without a result.
-* Run S, `aligner`: the own clock check misses at slow, `clk` spread
-  0.553 ns against 0.5 ns (pending); setup at slow is +0.035 ns, on a path
-  from `lane_half` through eight placement and fanout buffers, three of
-  them `sg13g2_buf_1`, into `LANE[11]`'s adder, read from the report only;
-  hold at fast is +0.037 ns.
-* Run S, `aligner_narrow`: setup at slow is +0.063 ns, on a reset fanout
-  path from `core_rst_n` through three `sg13g2_buf_1` buffers, each over
-  0.14 pF, and one `sg13g2_buf_2`, read from the report only; hold at
-  fast is +0.050 ns.
+* Run T, `aligner`: setup at slow is +0.126 ns, from `lane_half` into
+  `LANE[8]`'s enable register, read from the report only; hold at fast is
+  +0.035 ns.
+* Run T, `aligner_narrow`: the own clock check misses the SRAM window at slow (0.675 ns,
+  pending); the `clk` spread at slow, 0.493 ns, is 7 ps inside its bound;
+  setup at slow is +0.149 ns, from `lane_half` into `LANE[7]`; hold at fast
+  is +0.019 ns, into `u_store1.u_tpl`'s data input; all read from the
+  reports only.
+* The spread's treatment rests on the ECO's own readings: the late gates
+  and the early branches are judged on the flow's extraction with a 5 %
+  derate, and the SRAM branch rule of 32c9a04 acts below a lead of 0.8 ns
+  on that extraction. The clock check's nominal extraction read 0.06 to
+  0.17 ns less SRAM lead than the ECO on run T's builds (0.846 against
+  0.675 ns on the narrowed `u_store0.u_tpl` pin), so the ECO's SRAM targets do not
+  hold the check's window.
 * The ECO's `repair_design` counts an antenna diode as a load against
   Liberty's fanout limit of 8, where sign-off does not, and splits such a
-  net with the smallest buffer; in run S's narrowed build its three rounds
-  strung three `sg13g2_buf_1` on one reset net and ended at -0.673 ns. The
-  sizing stage mends the result, not the cause: the ECO's rounds are
-  unchanged, since changing them would change the frozen revision's
-  signed-off layout.
+  net with the smallest buffer (run record Notch rounded up, run S). The
+  sizing stage mends the result, not the cause.
 
 ## Tools
 
