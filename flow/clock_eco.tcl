@@ -871,10 +871,18 @@ proc trim_late_gates {sinks} {
 # to 0.09 ns less lead than the ECO's on both builds. Their branch runs
 # from the SRAM hub through three sg13g2_buf_8 repeaters, each with about
 # 300 um of wire, to an sg13g2_buf_16 beside the macros. A pin with no
-# cell of its own and less than 0.8 ns of lead has each buffer of its
-# branch that drives one load, from its own driver up, swapped to
-# sg13g2_buf_16, and each swap is kept if it brings the pin nearer its
-# target.
+# cell of its own and less than 0.8 ns of lead has the buffers of its
+# branch swapped to sg13g2_buf_16, from its own driver up, and each swap
+# is kept if it brings the pin nearer its target.
+#
+# Only buffers whose input net has no other load are swapped. A new master
+# moves its input pin, so the round routes that net again, and the
+# balance, which keeps the net's extraction, does not see the new wire.
+# In run T's narrowed build the top repeater of u_img0's branch hung on
+# the SRAM hub's net, which feeds all six SRAM branches: routed again, its
+# wire capacitance rose from 0.224 to 0.327 pF and u_store0.u_tpl's clock
+# pin, on a sibling branch, came 0.09 ns later than the balance had read
+# it, 0.675 ns ahead in the clock check against 0.7 ns.
 set sram_least_lead 0.8
 set sram_repeater_master sg13g2_buf_16
 
@@ -892,8 +900,8 @@ proc speed_late_sram_branches {pins target} {
         if {$mean - $start >= $sram_least_lead} {
             continue
         }
-        # The branch's buffers, from the pin's driver up to the first that
-        # drives more than one load above it.
+        # The branch's buffers, from the pin's driver up to the last whose
+        # input net has no other load.
         set chain {}
         set iterm [sta::sta_to_db_pin $pin]
         while {1} {
@@ -901,10 +909,8 @@ proc speed_late_sram_branches {pins target} {
             if {$inst eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
                 break
             }
-            lappend chain [$inst getName]
             set iterm [$inst findITerm A]
-            set above [clock_driver $iterm]
-            if {$above eq "NULL"} {
+            if {[$iterm getNet] eq "NULL"} {
                 break
             }
             set loads 0
@@ -914,6 +920,10 @@ proc speed_late_sram_branches {pins target} {
                 }
             }
             if {$loads > 1} {
+                break
+            }
+            lappend chain [$inst getName]
+            if {[clock_driver $iterm] eq "NULL"} {
                 break
             }
         }

@@ -229,4 +229,9 @@ for {set round 2} {$round <= 3} {incr round} {
     read_extracted $out/6_eco
     eco_round $round
 }
+
+# CLOCK FIGURES AFTER ROUTING
+# The balance reads the clock before a round routes its changes. The same
+# figures on the last round's extraction show what the new wires gave.
+tee -file $report -append [list puts "clock figures on the last round's extraction\n[join [routed_clock_figures [routed_clock_sinks]] \n]"]
 report_routed_timing $report
