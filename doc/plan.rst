@@ -621,9 +621,12 @@ before the mean, read on the extraction before any cell is added, gets
 one delay cell in front of it, chosen so that its earliest register comes
 nearest to 0.12 ns before the mean and its latest stays within 0.2 ns
 after it. An SRAM clock pin with no delay cell of its own and less than
-0.8 ns of lead on the flow's extraction has the single-load buffers of its
-branch swapped to ``sg13g2_buf_16`` where that brings it nearer its
-target.
+0.8 ns of lead on the flow's extraction has the buffers of its branch
+swapped to ``sg13g2_buf_16`` where that brings it nearer its target, up to
+the last whose input net has no other load: a new master on the SRAM
+hub's net would have the round route that net again, which moves every
+SRAM branch. The ECO report ends with the same clock figures on the last
+round's extraction.
 
 The own clock check holds the routed tree to these targets.
 
@@ -873,10 +876,10 @@ trees, repair buffers and routes are made anew on the new floorplan.
   macro, with a fifth of its sites open, holds the unit in the band during
   global placement, and is removed after it.
 
-.. figure:: ../runs/late_gates/aligner_narrow/layout.png
+.. figure:: ../runs/hub_net/aligner_narrow/layout.png
    :width: 100%
 
-   ``aligner_narrow`` routed, run T (run record Late gated branches, run T):
+   ``aligner_narrow`` routed, run U (run record Shared SRAM hub net, run U):
    strip 0 on the new south edge, the array band of 108 rows between the
    halos, strip 1, the north band and the score pair unchanged, and the
    notch free.

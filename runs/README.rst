@@ -271,3 +271,13 @@ up to whole sites and rows (``notch.rst``).
      - 0 (main rules, both; extra rules, frozen), 0 antenna
      - 3.123 and 2.910 mm2 L; 57.15 and 57.26 mW, clock 9.16 and 9.15 mW; clk spread 0.416 and 0.493 ns at slow; narrowed SRAM lead 0.675 ns missed
      - late_gates.rst
+   * - shared SRAM hub net, run U: the narrowed ECO and later stages again on run T's build, sign-off on that build; the frozen ECO and later stages again on run T's frozen build
+     - 3c8ebd9
+     - sign-off and own checks, narrowed; the frozen ECO and final databases came out byte for byte as in run T
+     - +0.142 (narrowed)
+     - 0
+     - +0.043 (narrowed)
+     - 0
+     - 0 (main rules), 0 antenna
+     - 2.910 mm2 L, 58.1 % routed; 57.23 mW, clock 9.11 mW; clk spread 0.495 ns, SRAM lead 0.743 to 0.904 ns at slow
+     - hub_net.rst

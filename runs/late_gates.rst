@@ -266,15 +266,11 @@ macro pin went from 1.489 to 1.496 ns); the latest is now
 ``u_store0.u_tpl``'s. It
 has no delay cell of its own either, and the ECO read it 1.550 ns, 0.846 ns
 ahead of its mean of 2.396 ns, above the rule's 0.8 ns, so its branch was
-left as it was. The check reads the same pin 0.675 ns ahead: on this
-build the nominal extraction reads 0.17 ns less SRAM lead than the ECO,
-not the 0.06 to 0.09 ns that the rule's bound assumed from the first
-build's ``u_img0`` pins. The miss stands in ``signoff/pending``
-(``own:aligner_narrow:clock_sram_lead``), and the narrowed revision is not
-signed off. Nothing further was tried in run T: a new bound acts on the
-frozen build's ``u_tpl`` pins too (0.866 ns in the ECO), which would change
-the signed-off frozen layout and start the narrowed one again from its
-floorplan.
+left as it was. The check reads the same pin 0.675 ns ahead. Run T took
+the gap for the two extractions; run U found that the swap of the
+branch's top repeater had the ECO round route the SRAM hub's net again,
+which made every SRAM branch later, and repaired it (run record Shared
+SRAM hub net, run U). Run T left the miss in ``signoff/pending``.
 
 Stage by stage on the narrowed build (flow's own reports, flow derates):
 

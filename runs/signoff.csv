@@ -16,16 +16,16 @@ aligner,timed_endpoints,31836
 aligner,wire_length_um,2.711e+06
 aligner_narrow,bench_products,16
 aligner_narrow,bench_site_cycles,18525
-aligner_narrow,cell_area_um2,930972
+aligner_narrow,cell_area_um2,929818
 aligner_narrow,core_area_um2,3.19447e+06
 aligner_narrow,die_area_um2,3.27837e+06
 aligner_narrow,excepted_endpoints,0
 aligner_narrow,exceptions,4
-aligner_narrow,hold_slack_ns,0.018977
+aligner_narrow,hold_slack_ns,0.042615
 aligner_narrow,period_ns,7.518
-aligner_narrow,power_mw,57.2558
-aligner_narrow,setup_slack_ns,0.148966
+aligner_narrow,power_mw,57.2262
+aligner_narrow,setup_slack_ns,0.142371
 aligner_narrow,site_overhead_cycles,29
 aligner_narrow,synth_cells,35641
 aligner_narrow,timed_endpoints,31856
-aligner_narrow,wire_length_um,2.70055e+06
+aligner_narrow,wire_length_um,2.69984e+06

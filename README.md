@@ -12,25 +12,27 @@ outline, delivered in two revisions: `aligner`, the frozen outline, and
 whose south edge lies 79.38 um further north for the next stepping's
 frame-store controller.
 
-**Current build, run T.** The notch is the stage-correction block's share
-rounded up to whole sites and rows (RTL freeze and outline, below; run
-record Notch rounded up, run S). Run T laid out both revisions again with
-the ECO's clock balance of 313d3fc, which also treats late gated branches,
-and of 32c9a04 on the narrowed revision, which also sizes the repeaters of
-a late SRAM branch (run record Late gated branches, run T). `aligner` is
-signed off: `signoff run signoff/aligner.toml -j 6 --record` gave
-`SIGNOFF PASS aligner: 29 passed` and every own check passes, with the
-spread of `clk` at the slow corner at 0.416 ns against the
-specification's 0.5 ns. `aligner_narrow` is not signed off: `signoff run
-signoff/aligner_narrow.toml -j 8 --record` gave `SIGNOFF PASS
-aligner_narrow: 30 passed`, but its own clock check misses at the slow
-corner, where the latest SRAM clock pin, `u_store0.u_tpl`'s, leads the
-registers' mean by 0.675 ns against the specification's 0.7 ns; that
-item stands in `signoff/pending`. Its `clk` spread passes at 0.493 ns. Release 1.1's power goals are met on both.
+**Current build, runs T and U.** The notch is the stage-correction
+block's share rounded up to whole sites and rows (RTL freeze and outline,
+below; run record Notch rounded up, run S). Run T laid out both revisions
+again with the ECO's clock balance of 313d3fc, which also treats late
+gated branches (run record Late gated branches, run T). Run U ran the
+narrowed revision's ECO and later stages again at 3c8ebd9, whose balance
+no longer resizes a buffer on the SRAM hub's shared net (run record Shared
+SRAM hub net, run U); the same ECO rewrites the frozen revision's
+databases byte for byte. `aligner` is signed off: `signoff run
+signoff/aligner.toml -j 6 --record` gave `SIGNOFF PASS aligner: 29
+passed` (run T) and every own check passes, with the spread of `clk` at
+the slow corner at 0.416 ns against the specification's 0.5 ns.
+`aligner_narrow` is signed off: `signoff run signoff/aligner_narrow.toml
+-j 8 --record` gave `SIGNOFF PASS aligner_narrow: 30 passed` (run U) and
+every own check passes, with its SRAM clock pins 0.743 to 0.904 ns ahead
+of the registers' mean against 0.7 to 1.3 ns and its `clk` spread at
+0.495 ns at slow. Release 1.1's power goals are met on both.
 
-| `aligner`, run T | `aligner_narrow`, run T |
+| `aligner`, run T | `aligner_narrow`, run U |
 |---|---|
-| ![routed aligner, run T](runs/late_gates/aligner/layout.png) | ![routed aligner_narrow, run T](runs/late_gates/aligner_narrow/layout.png) |
+| ![routed aligner, run T](runs/late_gates/aligner/layout.png) | ![routed aligner_narrow, run U](runs/hub_net/aligner_narrow/layout.png) |
 
 **Release 1.0** is commit b2f5fb6, and it is signed off on both revisions
 with the notch rounded down: `signoff run --release` gave `SIGNOFF PASS
@@ -50,36 +52,37 @@ the clock leaves, the late gates' delay cells and the early branches
 balanced, sized or lifted again on the routed database. Both
 configurations carry goals of `clock_power_mw` at most 13 mW and
 `power_mw` at most 62 mW. Run T meets both goals on `aligner` (57.15 and
-9.16 mW) and on `aligner_narrow` (57.26 and 9.15 mW).
+9.16 mW), and run U on `aligner_narrow` (57.23 and 9.11 mW).
 
 ## Targets and results
 
-Sign-off figures are run T's sign-off runs on its builds (run record Late
-gated branches, run T): `aligner` built at 313d3fc, whose ECO result the
-ECO of 32c9a04 gives again byte for byte, and `aligner_narrow` built at
-32c9a04, each on the final database with extracted parasitics and 5 %
-OCV. Own-check figures are run T's own checks on those builds. Both
-revisions share one netlist, so the function rows hold for both.
+Sign-off figures are run T's sign-off run on `aligner`, built at 313d3fc
+(run record Late gated branches, run T), whose final database the ECO of
+3c8ebd9 gives again byte for byte, and run U's on `aligner_narrow`, built
+at 3c8ebd9 (run record Shared SRAM hub net, run U), each on the final
+database with extracted parasitics and 5 % OCV. Own-check figures are
+those runs' own checks on those builds. Both revisions share one netlist,
+so the function rows hold for both.
 
-| target | specification | `aligner`, run T | `aligner_narrow`, run T | source |
+| target | specification | `aligner`, run T | `aligner_narrow`, run U | source |
 |---|---|---|---|---|
-| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup +0.126 ns | setup +0.149 ns | sign-off `slack` |
+| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup +0.126 ns | setup +0.142 ns | sign-off `slack` |
 | AXI4-Lite clock | 66.5 MHz, synchronous to `clk` | within the same figure | within the same figure | sign-off `slack` |
-| hold | uncertainty 50 ps, slow and fast | +0.035 ns fast, +0.101 ns slow | +0.019 ns fast, +0.123 ns slow | sign-off `slack` |
-| scan shift | 25 MHz | setup +14.84 ns, hold +0.035 ns | setup +15.20 ns, hold +0.044 ns | sign-off `slack`, mode `shift` |
+| hold | uncertainty 50 ps, slow and fast | +0.035 ns fast, +0.101 ns slow | +0.043 ns fast, +0.129 ns slow | sign-off `slack` |
+| scan shift | 25 MHz | setup +14.84 ns, hold +0.035 ns | setup +15.21 ns, hold +0.043 ns | sign-off `slack`, mode `shift` |
 | uncertainty, port budgets, modes | as the locked limits | `sdc`, `constrained`, `exceptions`, `corners` pass | the same pass | sign-off |
 | products per cycle | 16 to 32 | 16 | 16 | bench workload, sign-off `goals` |
 | site overhead | under 300 cycles | 29 cycles (18,525 - 18,496) | 29 cycles | bench workload, sign-off `goals` |
 | die area (bounding box) | frozen: at most 3,491,516 um2; narrowed: at most 3,282,024 um2 | 3,491,515 um2 | 3,278,370 um2 | sign-off `goals` |
 | cells | about 32,000 | 34,335 without buffers and ties (35,641 in all) | the same netlist | sign-off `size` |
 | utilization of the L | frozen 50 % at sizing; narrowed about 55 % (plan: 56.7 % placed) | 53.0 % placed, 54.0 % routed | 57.0 % placed, 58.1 % routed | own floorplan and clock checks |
-| clock tree | specification, Clocks and resets: spread 0.5 ns, SRAMs 0.7 to 1.3 ns ahead, `axil_clk` within 0.2 ns | spread 0.416 ns slow, 0.199 ns fast; SRAMs 0.779 to 0.907 ns ahead; `axil_clk` +0.049 ns; insertion 2.22 ns at slow | **SRAMs 0.675 to 0.852 ns ahead at slow (missed, pending)**, 0.267 to 0.394 ns at fast; spread 0.493 ns slow, 0.227 ns fast; `axil_clk` +0.070 ns; insertion 2.17 ns at slow | own clock check |
+| clock tree | specification, Clocks and resets: spread 0.5 ns, SRAMs 0.7 to 1.3 ns ahead, `axil_clk` within 0.2 ns | spread 0.416 ns slow, 0.199 ns fast; SRAMs 0.779 to 0.907 ns ahead; `axil_clk` +0.049 ns; insertion 2.22 ns at slow | spread 0.495 ns slow, 0.227 ns fast; SRAMs 0.743 to 0.904 ns ahead; `axil_clk` +0.084 ns; insertion 2.16 ns at slow | own clock check |
 | clock slew | 150 ps at typical | 130.4 ps | 128.9 ps | sign-off `clocks` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 0.491 of 0.595 ns, capacitance 272.4 of 300 fF | no pin over; worst slew 0.562 of 0.595 ns, capacitance 266.6 of 300 fF | sign-off `electrical` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 0.491 of 0.595 ns, capacitance 272.4 of 300 fF | no pin over; worst slew 0.562 of 0.595 ns, capacitance 266.7 of 300 fF | sign-off `electrical` |
 | parasitics | every loaded net extracted | met | met | sign-off `parasitics` |
-| power | reported; release 1.1 goal at most 62 mW | 57.15 mW | 57.26 mW | sign-off `power`, `goals` |
-| clock network power | reported; release 1.1 goal at most 13 mW | 9.16 mW | 9.15 mW | sign-off `clock_power_mw`, `goals` |
-| static IR drop | 3 % per rail, fed at the chip's 200 um rows | 0.144 % VDD, 0.100 % VSS | 0.207 % VDD, 0.336 % VSS | sign-off `ir` |
+| power | reported; release 1.1 goal at most 62 mW | 57.15 mW | 57.23 mW | sign-off `power`, `goals` |
+| clock network power | reported; release 1.1 goal at most 13 mW | 9.16 mW | 9.11 mW | sign-off `clock_power_mw`, `goals` |
+| static IR drop | 3 % per rail, fed at the chip's 200 um rows | 0.144 % VDD, 0.100 % VSS | 0.206 % VDD, 0.335 % VSS | sign-off `ir` |
 | DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antenna violations | the same | sign-off `drc`, `lvs`, `antenna` |
 | netlist against RTL | equal | `rtl`, `equiv`, `gatesim` pass | `rtl`, `equiv`, `gatesim` pass | sign-off |
 | narrowed netlist frozen | logic, pins and pin order kept; only the 22 south pins move | - | `frozen`: 0 changes of logic, pins and order against run T's frozen database, 22 excepted south pins | sign-off `frozen`, own pin check |
@@ -126,10 +129,10 @@ it was rounded up.
 
 ## Status
 
-`aligner` is signed off on the current outline (run T), and every own
-check passes on it. `aligner_narrow` passes sign-off but misses the own
-clock check's SRAM window at slow (pending), so it is not signed off.
-Release 1.0 (above) is signed off on the notch rounded down.
+Both revisions are signed off on the current outline: `aligner` in run T
+and `aligner_narrow` in run U, each with SIGNOFF PASS and every own check
+passing. `signoff/pending` is empty. Release 1.0 (above) is signed off on
+the notch rounded down.
 
 * `aligner`: run T built it on a clean clone of 06f46ca through routing
   (`make route OUT=build/aligner THREADS=8`), and with the clone at
@@ -138,36 +141,34 @@ Release 1.0 (above) is signed off on the notch rounded down.
   `SIGNOFF PASS aligner: 29 passed`, and `make -k own-checks
   OUT=build/aligner THREADS=2` passed: scan shift, four-state reset of the
   RTL and the routed netlist, the clock check at both corners (`clk`
-  spread 0.416 ns at slow, 0.199 ns at fast), feed points and LEF. The
-  ECO of 32c9a04, run again on a copy of that build, wrote the same ECO
-  database byte for byte, so its final database (md5 `295c9807...`) is
-  that of 32c9a04 too.
+  spread 0.416 ns at slow, 0.199 ns at fast), feed points and LEF. Run U
+  ran its ECO, sizing and final stages again at 3c8ebd9 on that build
+  (`make OUT=build/aligner -o build/aligner/6_route.odb final views
+  THREADS=8`): the ECO database (md5 `bf4adfc8...`) and the final
+  database (md5 `295c9807...`) came out byte for byte as in run T, so run
+  T's sign-off and own checks hold for 3c8ebd9.
 * `aligner_narrow`: run T's `make narrow THREADS=8` started from that
-  frozen final database at 313d3fc; its ECO and later stages ran again at
-  32c9a04, whose ECO also sizes the repeaters of a late SRAM branch, after
-  the first build missed the SRAM window of the clock check at slow
-  (0.682 ns against 0.7 ns; run record Late gated branches, run T).
-  `signoff run signoff/aligner_narrow.toml -j 8 --record` on the build of
-  32c9a04 gave `SIGNOFF PASS aligner_narrow: 30 passed`. The own checks
-  passed but for the clock check at slow: scan shift, four-state reset of
-  the RTL and the routed netlist, the clock check at fast, feed points,
+  frozen final database at 313d3fc; run U ran its ECO and later stages
+  again at 3c8ebd9 (`make -f Makefile OUT=build/aligner_narrow
+  NARROW_STAGE=1 -o build/aligner_narrow/4_place.odb final views
+  THREADS=8`). `signoff run signoff/aligner_narrow.toml -j 8 --record` on
+  that build gave `SIGNOFF PASS aligner_narrow: 30 passed`. The own checks
+  passed: scan shift, four-state reset of the RTL and the routed netlist,
+  the clock check at both corners (`clk` spread 0.495 ns at slow, 0.227 ns
+  at fast; SRAM clock pins 0.743 to 0.904 ns ahead at slow), feed points,
   LEF, the narrowed floorplan check and the pin check (22 south pins moved
-  in frozen order, notch pins at the frozen coordinates). At slow the
-  `clk` spread passes (0.493 ns) and the SRAM clock pins lead the
-  registers' mean by 0.675 to 0.852 ns against 0.7 to 1.3 ns (pending):
-  the latest, `u_store0.u_tpl`'s, has no delay cell of its own, and the
-  ECO read it 0.846 ns ahead on its own extraction.
-* The build was made in stages on one clone, not by one `make signoff`
-  from a clean checkout; each stage's content stamps tie it to the files
-  of the commit named.
+  in frozen order, notch pins at the frozen coordinates).
+* The builds were made in stages on one build folder, not by one `make
+  signoff` from a clean checkout; each stage's content stamps tie it to
+  the files of the commit named.
 
 **Frozen netlist.** The frozen revision's final database
 (`build/aligner/6_final.odb` as `make final` builds it) carries
 synthesis's logical netlist, unchanged since adacd4e.
 `signoff/aligner_narrow.toml` names that database as its `[frozen]` start
-and that synthesis netlist for `equiv`; in run T `frozen` found 0 changes
-of logic, pins and pin order against run T's frozen database, beside the
-22 south pins that the configuration excepts.
+and that synthesis netlist for `equiv`; in runs T and U `frozen` found 0
+changes of logic, pins and pin order against run T's frozen database,
+beside the 22 south pins that the configuration excepts.
 
 **What the release rests on.** Release 1.0 was first released from parts:
 run K is `make final views` and the own checks on a clean clone of
@@ -219,7 +220,7 @@ Open, and weaknesses:
 * The kit's extra DRC rules, which sign-off leaves out at this size
   (`decks.extra_rules = false`), ran on run T's frozen GDS (`make
   drc-extra-aligner`: 862 rules, 0 markers, 2,070 s) and on run S's
-  narrowed GDS (0 markers); run T's narrowed GDS has not had them. The
+  narrowed GDS (0 markers); run U's narrowed GDS has not had them yet. The
   SRAM macros are black boxes to them.
 * Not run: the density rules, and the stricter antenna deck, which was
   started on run K's GDS and stopped at its two-hour limit in rule Ant.i
@@ -227,18 +228,24 @@ Open, and weaknesses:
 * Run T, `aligner`: setup at slow is +0.126 ns, from `lane_half` into
   `LANE[8]`'s enable register, read from the report only; hold at fast is
   +0.035 ns.
-* Run T, `aligner_narrow`: the own clock check misses the SRAM window at slow (0.675 ns,
-  pending); the `clk` spread at slow, 0.493 ns, is 7 ps inside its bound;
-  setup at slow is +0.149 ns, from `lane_half` into `LANE[7]`; hold at fast
-  is +0.019 ns, into `u_store1.u_tpl`'s data input; all read from the
-  reports only.
-* The spread's treatment rests on the ECO's own readings: the late gates
-  and the early branches are judged on the flow's extraction with a 5 %
-  derate, and the SRAM branch rule of 32c9a04 acts below a lead of 0.8 ns
-  on that extraction. The clock check's nominal extraction read 0.06 to
-  0.17 ns less SRAM lead than the ECO on run T's builds (0.846 against
-  0.675 ns on the narrowed `u_store0.u_tpl` pin), so the ECO's SRAM targets do not
-  hold the check's window.
+* Run U, `aligner_narrow`: the `clk` spread at slow, 0.495 ns, is 5 ps
+  inside its bound, and the smallest SRAM lead at slow, 0.743 ns
+  (`u_store1.u_img0`), 43 ps above its bound; setup at slow is +0.142 ns,
+  from `lane_half` into `LANE[7]`; hold at fast is +0.043 ns, from
+  `scan_in[6]` into the scan input of `u_store0.img_data[2][24]`; all read
+  from the reports only.
+* The ECO judges the clock on the flow's extraction, with the SDC's 5 %
+  derate and the slow corner's capacitance scale of 1.12, and reads a net
+  that it changes on its old extraction until the round routes it, so a
+  new route can move a branch that it did not judge: in run T the route
+  of the SRAM hub's net, made again after a swap on it, made every SRAM
+  branch later, `u_store0.u_tpl`'s by 0.09 ns (run record Shared SRAM hub
+  net, run U). Since 3c8ebd9 the ECO no longer swaps a buffer on a shared
+  net in its SRAM step, and its report gives the clock figures on the last
+  round's extraction, but no round acts on those figures. The clock
+  check's nominal extraction reads less SRAM lead than the ECO (0.743
+  against 0.830 ns for the smallest lead in run U), so the SRAM step's
+  bound of 0.8 ns on the ECO's reading lies near the check's 0.7 ns.
 * The ECO's `repair_design` counts an antenna diode as a load against
   Liberty's fanout limit of 8, where sign-off does not, and splits such a
   net with the smallest buffer (run record Notch rounded up, run S). The
