@@ -278,6 +278,6 @@ up to whole sites and rows (``notch.rst``).
      - 0
      - +0.043 (narrowed)
      - 0
-     - 0 (main rules), 0 antenna
+     - 0 (main and extra rules, narrowed), 0 antenna
      - 2.910 mm2 L, 58.1 % routed; 57.23 mW, clock 9.11 mW; clk spread 0.495 ns, SRAM lead 0.743 to 0.904 ns at slow
      - hub_net.rst

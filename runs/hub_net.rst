@@ -165,5 +165,9 @@ fast runs from ``scan_in[6]`` into the scan input of
 class (``hub_net/classes_aligner_narrow.txt``): 1,505 clock tree buffers
 take 8.82 mW, with no dummy load.
 
+The kit's extra DRC rules ran on this build's GDS (``make
+drc-extra-aligner_narrow THREADS=8``): 862 KLayout rules, 0 markers in
+the nine marker files, 2,021 s (``hub_net/extra_drc_aligner_narrow.txt``).
+
 ``runs/signoff.csv`` carries run T's frozen rows and this run's narrowed
 rows.

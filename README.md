@@ -219,9 +219,9 @@ Open, and weaknesses:
   round's estimate before routing is not a sign-off figure.
 * The kit's extra DRC rules, which sign-off leaves out at this size
   (`decks.extra_rules = false`), ran on run T's frozen GDS (`make
-  drc-extra-aligner`: 862 rules, 0 markers, 2,070 s) and on run S's
-  narrowed GDS (0 markers); run U's narrowed GDS has not had them yet. The
-  SRAM macros are black boxes to them.
+  drc-extra-aligner`: 862 rules, 0 markers, 2,070 s) and on run U's
+  narrowed GDS (`make drc-extra-aligner_narrow`: 862 rules, 0 markers in
+  nine marker files, 2,021 s). The SRAM macros are black boxes to them.
 * Not run: the density rules, and the stricter antenna deck, which was
   started on run K's GDS and stopped at its two-hour limit in rule Ant.i
   without a result.
