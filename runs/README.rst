@@ -281,3 +281,13 @@ up to whole sites and rows (``notch.rst``).
      - 0 (main and extra rules, narrowed), 0 antenna
      - 2.910 mm2 L, 58.1 % routed; 57.23 mW, clock 9.11 mW; clk spread 0.495 ns, SRAM lead 0.743 to 0.904 ns at slow
      - hub_net.rst
+   * - one clean make signoff, run V: make signoff THREADS=8 SIGNOFF_FLAGS=--record on a clean clone, empty build folder
+     - 3c8ebd9
+     - sign-off and own checks, both revisions (3 h 29 min); the databases of runs T and U byte for byte
+     - +0.126 and +0.142
+     - 0
+     - +0.035 and +0.043
+     - 0
+     - 0 (main rules, both), 0 antenna
+     - 57.15 and 57.23 mW, clock 9.16 and 9.11 mW; every own check passes
+     - hub_net.rst

@@ -171,3 +171,27 @@ the nine marker files, 2,021 s (``hub_net/extra_drc_aligner_narrow.txt``).
 
 ``runs/signoff.csv`` carries run T's frozen rows and this run's narrowed
 rows.
+
+One clean make signoff, run V
+-----------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a clean clone of
+3c8ebd9 with an empty build folder, from 22:40 to 02:08 UTC (3 h 29 min,
+with run U's extra DRC and a landing check beside it for the first hour),
+and ended with exit status 0 (``hub_net/make_signoff.txt``)::
+
+    SIGNOFF PASS aligner: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS aligner_narrow: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every own check of both revisions passed, with the figures of runs T
+(``aligner``) and U (``aligner_narrow``). The databases are those of the
+staged builds byte for byte: the frozen route
+(``db1cfe65ed446308b3e588b8b36148e3``), ECO (``bf4adfc8...``) and final
+(``295c9807...``) databases, and the narrowed placement
+(``f2f538772410001744816953788daacd``), route
+(``e40971479372f7cfba1d753ea5f0c56d``), ECO
+(``99d4af6dbd16fbdbce195f63989ee5da``) and final
+(``8abb392466b115e0ec9f25cced6a693e``) databases. The GDS files differ in
+their bytes from the staged ones, and both runs' sign-off read their own.
+The run's ``--record`` wrote the same ``runs/signoff.csv`` as runs T and U
+together.

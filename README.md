@@ -28,7 +28,9 @@ the slow corner at 0.416 ns against the specification's 0.5 ns.
 -j 8 --record` gave `SIGNOFF PASS aligner_narrow: 30 passed` (run U) and
 every own check passes, with its SRAM clock pins 0.743 to 0.904 ns ahead
 of the registers' mean against 0.7 to 1.3 ns and its `clk` spread at
-0.495 ns at slow. Release 1.1's power goals are met on both.
+0.495 ns at slow. Run V, one `make signoff THREADS=8` on a clean clone
+of 3c8ebd9, built the same databases byte for byte and gave both verdicts
+and every own check again. Release 1.1's power goals are met on both.
 
 | `aligner`, run T | `aligner_narrow`, run U |
 |---|---|
@@ -158,9 +160,13 @@ the notch rounded down.
   at fast; SRAM clock pins 0.743 to 0.904 ns ahead at slow), feed points,
   LEF, the narrowed floorplan check and the pin check (22 south pins moved
   in frozen order, notch pins at the frozen coordinates).
-* The builds were made in stages on one build folder, not by one `make
-  signoff` from a clean checkout; each stage's content stamps tie it to
-  the files of the commit named.
+* Run V: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean clone
+  of 3c8ebd9 with an empty build folder took 3 h 29 min and ended with
+  exit status 0, `SIGNOFF PASS aligner: 29 passed`, `SIGNOFF PASS
+  aligner_narrow: 30 passed` and every own check of both revisions
+  passing. Its frozen and narrowed databases, from placement to the final
+  database, are those of runs T and U byte for byte (run record Shared
+  SRAM hub net, run U, section One clean make signoff, run V).
 
 **Frozen netlist.** The frozen revision's final database
 (`build/aligner/6_final.odb` as `make final` builds it) carries
@@ -186,7 +192,8 @@ passing with the figures of runs K and R. A clean `make signoff` took
 about three hours at `THREADS=8` on the 15 cores of that run's machine;
 run S's machine, also of 15 cores, took 3 h 15 min for the frozen build
 alone, and run T's, of 15 cores too, 1 h 45 min for the frozen build to
-GDS and views.
+GDS and views; run V, on run T's machine, took 3 h 29 min for the whole
+`make signoff`.
 
 Closed in closure (runs E, G and K), and held in run R:
 
