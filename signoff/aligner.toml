@@ -2,7 +2,7 @@ include = ["signoff/aligner.limits.toml", "signoff/aligner.sources.toml"]
 design = "design.json"
 
 # The database that make builds here is the frozen netlist of the
-# narrowed revision. Its last sign-off is run T's, on its build at 313d3fc.
+# narrowed revision. Its last sign-off is run V's, on a clean build of 3c8ebd9.
 [files]
 synth = "build/aligner/1_synth.v"
 odb = "build/aligner/6_final.odb"

@@ -25,7 +25,7 @@ figure = "power_mw"
 max = 62
 
 # The start is the frozen netlist: the frozen revision's final database,
-# as make builds it (signed off last in run T, on its build at 313d3fc).
+# as make builds it (signed off last in run V, on a clean build of 3c8ebd9).
 # Clock trees, repair buffers, diodes and routes are made anew,
 # which [frozen] logic allows. Only the south pins move, to the new south edge
 # at y = 79.38 um, each keeping its x, layer, shape and order.
