@@ -354,6 +354,78 @@ def require(condition, text):
         raise AssertionError(text)
 
 
+# SECTOR LIMITS
+
+# Gradients exactly on each limit, as (major, minor). The Sobel gx + gy is always even, so the limits 51
+# and 171 have only one such gradient each within range.
+SECTOR_LIMITS = (51, 106, 171)
+SECTOR_GRADIENTS = {51: (512, 102), 106: (256, 106), 171: (512, 342)}
+SECTOR_PATCHES = [(x, y) for y in (5, 12, 19, 26) for x in (4, 9, 14, 19, 24, 29)]
+
+
+def gradient_patch(tile, x, y, gx, gy):
+    steep = abs(gy) > abs(gx)
+    major, minor = (gy, gx) if steep else (gx, gy)
+    require(major % 4 == 0 and minor % 2 == 0, "no 3 x 3 patch gives (%d, %d)" % (gx, gy))
+    low = 128 - major // 8
+    high = low + major // 4
+    middle_low = 128 - minor // 4
+    middle_high = middle_low + minor // 2
+    window = np.array([[low, middle_low, high], [low, 128, high], [low, middle_high, high]])
+    tile[y - 1:y + 2, x - 1:x + 2] = window.T if steep else window
+    found_x, found_y = model.sobel(tile[y - 1:y + 2, x - 1:x + 2])
+    require((int(found_x[0, 0]), int(found_y[0, 0])) == (gx, gy), "patch at (%d, %d) is wrong" % (x, y))
+
+
+# Each gradient on the limit meets, at the true lag, a gradient one sector below in the other tile, so
+# the score at that lag depends on the compare at the limit.
+def sector_pairs(limit):
+    major, minor = SECTOR_GRADIENTS[limit]
+    pairs = []
+    for steep in (False, True):
+        for sign in (1, -1):
+            on = (sign * major, minor)
+            below = (sign * major, minor - 2)
+            if steep:
+                on = (minor, sign * major)
+                below = (minor - 2, sign * major)
+            pairs.append((on, below))
+            pairs.append((below, on))
+    return pairs
+
+
+def sector_tiles(rng, lag_x, lag_y):
+    camera, render = scene_pair(Scene(rng), lag_x, lag_y)
+    pairs = [pair for limit in SECTOR_LIMITS for pair in sector_pairs(limit)]
+    for (x, y), (template, image) in zip(SECTOR_PATCHES, pairs):
+        gradient_patch(render, x, y, *template)
+        gradient_patch(camera, x + lag_x, y + lag_y, *image)
+    return camera, render
+
+
+# A gradient on the limit is scaled by 256 and its minor part moved one step toward zero, which gives it
+# the bin of a strict compare at that limit and leaves every other compare as it was.
+def strict_bins(gx, gy, limit):
+    ax = np.abs(gx)
+    ay = np.abs(gy)
+    on = (256 * np.minimum(ax, ay) == limit * np.maximum(ax, ay)) & (np.maximum(ax, ay) > 0)
+    steep = ay > ax
+    moved_x = np.where(on, 256 * gx - np.where(steep, np.sign(gx), 0), gx)
+    moved_y = np.where(on, 256 * gy - np.where(steep, 0, np.sign(gy)), gy)
+    return model.bins(moved_x, moved_y)
+
+
+def strict_record(camera, render, limit, tag):
+    maps = []
+    for tile in (camera, render):
+        gx, gy = model.sobel(tile)
+        maps.append((model.magnitudes(gx, gy), strict_bins(gx, gy, limit)))
+    (image_magnitude, image_bins), (template_magnitude, template_bins) = maps
+    scores = model.scores(template_magnitude, template_bins, image_magnitude, image_bins,
+                          model.weight_values(model.DEFAULT_WEIGHT_CODES))
+    return model.result_record(model.peak(scores), tag)
+
+
 # SETS
 
 def workload():
@@ -444,6 +516,13 @@ def edges():
         gx, gy = model.sobel(tile)
         require(np.any(np.minimum(np.abs(gx), np.abs(gy)) >= 512),
                 "edges: the block tiles have no gradient with both components above 511")
+    sector_site = len(shifts) + 2
+    sector_lag = (9, 6)
+    sector_camera, sector_render = sector_tiles(case.rng, *sector_lag)
+    case.add_pair(sector_camera, sector_render, sector_site)
+    case.notes.append("site %d tag %d: shift (%d, %d), four template and four image gradients on each "
+                      "sector limit, each against a gradient one sector below in the other tile"
+                      % (sector_site, sector_site, sector_lag[0], sector_lag[1]))
     case.solve()
     block = site_of(case, len(shifts) + 1)
     require((block["dx"], block["dy"]) == (block_x, block_y) and not block["edge"],
@@ -455,6 +534,13 @@ def edges():
         result = site_of(case, number)
         require((result["dx"], result["dy"]) == lag and result["edge"],
                 "edges site %d found lag %d, %d" % (number, result["dx"], result["dy"]))
+    sector = site_of(case, sector_site)
+    require((sector["dx"], sector["dy"]) == sector_lag and not sector["edge"],
+            "edges: the sector site found lag %d, %d" % (sector["dx"], sector["dy"]))
+    for limit in SECTOR_LIMITS:
+        record = strict_record(sector_camera, sector_render, limit, sector_site)
+        require(record != case.records[sector_site],
+                "edges: a strict compare at the limit %d leaves the sector site's record as it is" % limit)
     return case
 
 

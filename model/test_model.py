@@ -93,6 +93,10 @@ class Gradients(unittest.TestCase):
         self.assertEqual(model.bin_of(10, 2), 1)
         self.assertEqual(model.bin_of(256, 51), 1)
         self.assertEqual(model.bin_of(256, 50), 0)
+        self.assertEqual(model.bin_of(512, 102), 1)
+        self.assertEqual(model.bin_of(512, 100), 0)
+        self.assertEqual(model.bin_of(-256, 106), 13)
+        self.assertEqual(model.bin_of(342, 512), 4)
 
     def test_magnitude_range(self):
         stripes = np.tile(np.array([0, 0, 255, 255] * 13)[:50], (50, 1))

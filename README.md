@@ -291,6 +291,24 @@ macro moved into the notch and on a notch rounded down).
 
 Each stage reruns only when the content of its inputs changes.
 
+## Testbench
+
+The testbench `tb/aligner_tb.sv` checks every record against the reference
+model. `model/gen_cases.py` writes the tiles and the model's records into
+`tests/cases/`, and `design.json` lists the runs by their plusargs.
+
+| run | case sets | what it checks |
+|---|---|---|
+| `test=workload` | `workload` | five sites back to back on the default table, products per cycle and the site period |
+| `test=backpressure +seed=1` | `workload` | three sites with random gaps on both streams, random `m_res_tready` and random register traffic |
+| `test=core_reset` | `commit` | `rst_n` in mid-traffic with a record waiting and an error record queued, and pixels in the first cycle after it |
+| `test=axil_reset` | `commit` | `axil_rst_n` with transfers outstanding, and an access in the first cycle after it |
+| `test=registers` | `workload` | reset values, every weight encoding, a read and a write on one edge, status flags and a tag mismatch |
+| `test=commit` | `commit`, `weights` | a commit swept across the site start, and one committed table for each site |
+| `test=peaks` | `edges`, `plateaus` | best lags on the window's edge, constant tiles, saturated gradients, gradients exactly on each sector limit against gradients one sector below, and fits on plateaus and near -128 |
+| `test=framing_cam`, `test=framing_ren +seed=2` | `framing_cam`, `framing_ren` | framing errors of one stream and the order of error records, the second run with random gaps and back-pressure |
+| `test=framing_pairing` | `framing_pairing` | lost tiles and pairing by site tag across both streams |
+
 ## Layout of the repository
 
 | folder | contents |
