@@ -186,7 +186,7 @@ function:
 # The function checks and the flow through placement are independent, so CI runs them side by side.
 ci-function: model-check function
 
-ci-flow: report check-floorplan check-floorplan-bad early
+ci-flow: report check-floorplan check-floorplan-bad early check-antenna-bad
 
 ci:
 	$(MAKE) -j 2 --output-sync=target ci-function ci-flow

@@ -12,11 +12,11 @@ SRAM_VERILOG := $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/verilog/$(ma
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: own-checks own-checks-bad check-scan check-scan-bad check-reset check-reset-bad check-clocks check-clocks-bad
-.PHONY: feed-points check-feed-points check-feed-points-bad
+.PHONY: feed-points check-feed-points check-feed-points-bad check-antenna check-antenna-bad
 
-own-checks: check-scan check-reset check-reset-netlist check-clocks check-feed-points check-lef
+own-checks: check-scan check-reset check-reset-netlist check-clocks check-feed-points check-lef check-antenna
 
-own-checks-bad: check-scan-bad check-reset-bad check-reset-netlist-bad check-clocks-bad check-feed-points-bad check-lef-bad
+own-checks-bad: check-scan-bad check-reset-bad check-reset-netlist-bad check-clocks-bad check-feed-points-bad check-lef-bad check-antenna-bad
 
 # SCAN SHIFT
 # The models cover only the cell types that the netlist uses. The netlist is
@@ -132,3 +132,45 @@ check-feed-points-bad: $(FEED_ODB) $(FEED_SOURCES)
 		> $(CHECKS_OUT)/feed_points_bad/check.log 2>&1
 	cat $(CHECKS_OUT)/feed_points_bad/check.log
 	grep -q "^FAIL: .* at line [0-9]*: expected '.*23.200, 100.000\],', found '.*23.200, 110.000\],'" $(CHECKS_OUT)/feed_points_bad/check.log
+
+# STRICT ANTENNA RULES
+# The kit's antenna deck lets a diffusion protect a gate on every layer
+# once any metal joins the two, and a gate with a diode then has a limit a
+# hundred times higher, so a driver that only an upper metal reaches hides
+# a fault. The deck is copied from the kit here with three lines changed:
+# a diffusion counts for a layer only when the layers up to it join it to
+# the gate, and no gate has the higher limit. It reads the built GDS, with
+# the metal and gates inside the SRAMs.
+ANTENNA_GDS ?= $(OUT)/6_final.gds
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+define strict_deck
+mkdir -p $(dir $(1))
+sed -e 's/area(d) > 0.16 ? 1 : 0/0/' -e 's/{ var =>/{ "d" => diode, var =>/' -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	-e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $(KIT_DECKS)/antenna.drc > $(1)
+test $$(diff $(KIT_DECKS)/antenna.drc $(1) | grep -c '^>') -eq 4
+endef
+
+define strict_run
+rm -f $(3)
+klayout -b -r $(dir $(3))strict.drc -rd input=$(1) -rd topcell=$(2) -rd report=$(3) -rd threads=$(THREADS) \
+	> $(dir $(3))klayout.log 2>&1
+endef
+
+check-antenna: $(ANTENNA_GDS)
+	$(call strict_deck,$(CHECKS_OUT)/antenna/strict.drc)
+	$(call strict_run,$(ANTENNA_GDS),aligner,$(CHECKS_OUT)/antenna/report.lyrdb)
+	python3 checks/antenna_markers.py $(CHECKS_OUT)/antenna/report.lyrdb | tee $(CHECKS_OUT)/antenna/markers.txt
+
+# The check must mark the gate whose Metal2 run has no diode and the gate
+# whose diode only Metal3 reaches, and pass the gate whose diode is on the
+# run's own Metal2.
+check-antenna-bad:
+	$(call strict_deck,$(CHECKS_OUT)/antenna_bad/strict.drc)
+	klayout -b -r tests/cases/antenna_cases.py -rd output=$(CHECKS_OUT)/antenna_bad/cases.gds
+	$(call strict_run,$(CHECKS_OUT)/antenna_bad/cases.gds,antenna_cases,$(CHECKS_OUT)/antenna_bad/report.lyrdb)
+	! python3 checks/antenna_markers.py $(CHECKS_OUT)/antenna_bad/report.lyrdb > $(CHECKS_OUT)/antenna_bad/markers.txt
+	cat $(CHECKS_OUT)/antenna_bad/markers.txt
+	grep -q '^GATE (0.90, 0.00) ratio 251.0 on Metal2,' $(CHECKS_OUT)/antenna_bad/markers.txt
+	grep -q '^GATE (400.90, 0.00) ratio 251.0 on Metal2,' $(CHECKS_OUT)/antenna_bad/markers.txt
+	grep -q '^ANTENNA FAIL: 2 gates over the limit, 0 other markers' $(CHECKS_OUT)/antenna_bad/markers.txt
