@@ -151,10 +151,11 @@ sed -e 's/area(d) > 0.16 ? 1 : 0/0/' -e 's/{ var =>/{ "d" => diode, var =>/' -e 
 test $$(diff $(KIT_DECKS)/antenna.drc $(1) | grep -c '^>') -eq 4
 endef
 
+# The deck writes its report beside the layout unless the path is absolute.
 define strict_run
 rm -f $(3)
-klayout -b -r $(dir $(3))strict.drc -rd input=$(1) -rd topcell=$(2) -rd report=$(3) -rd threads=$(THREADS) \
-	> $(dir $(3))klayout.log 2>&1
+klayout -b -r $(dir $(3))strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) -rd report=$(abspath $(3)) \
+	-rd threads=$(THREADS) > $(dir $(3))klayout.log 2>&1
 endef
 
 check-antenna: $(ANTENNA_GDS)
