@@ -738,6 +738,16 @@ The bit masks of every macro are tied to all ones, the BIST inputs to zero
 and the DLY inputs to one, as the macro's datasheet asks. A macro never sees
 a read and a write in one cycle on one port.
 
+Each SRAM input that logic drives, its clock pins included, has an antenna
+diode (``sg13g2_antennanp``) of its own just outside the macro's 20 um
+keep-out, and so has each gate that an SRAM output drives. The macro's own
+wire behind a pin takes up to 41 % of the antenna limit and is not in the
+abstract that the router's antenna check reads, and a diode protects a gate
+only through the metal that joins them, so the diode must sit where the
+first routed metal reaches it. A tied input needs none, because its tie
+cell stands as near. The flow places the diodes before legalization, fixes
+them, and adds one wherever a repair gives a pin a new net.
+
 Floorplan
 ---------
 

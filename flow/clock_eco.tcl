@@ -327,14 +327,20 @@ proc balance_axil_port {sinks} {
 }
 
 # SRAM DELAY CELLS
-# A pin's own delay cell is a clock_delay cell that drives that pin alone.
+# A pin's own delay cell is a clock_delay cell that drives that pin alone,
+# antenna diodes aside.
 proc own_delay_cell {pin} {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] != 1} {
         return ""
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    set loads {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        if {[get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} {
+            lappend loads $load
+        }
+    }
     if {![string match clock_delay* [$inst getName]] || [llength $loads] != 1} {
         return ""
     }
@@ -915,7 +921,7 @@ proc speed_late_sram_branches {pins target} {
             }
             set loads 0
             foreach other [[$iterm getNet] getITerms] {
-                if {[$other isInputSignal]} {
+                if {[$other isInputSignal] && [[[$other getInst] getMaster] getName] ne "sg13g2_antennanp"} {
                     incr loads
                 }
             }

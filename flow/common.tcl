@@ -109,3 +109,179 @@ proc write_checkpoint {name} {
     global out
     write_db $out/$name.odb
 }
+
+# MACRO DIODES
+# Inside an SRAM the pin's own wire reaches up to 41 % of the antenna
+# limit, which check_antennas does not see, and a driver protects a gate
+# only through the metal that joins it. Every SRAM input and every gate
+# that an SRAM output drives therefore gets a diode beside its pin. An
+# input held by a tie cell is left out, because the tie cell's diffusion
+# sits as near as a diode would. Each diode names its pin in a property,
+# and a pin whose diode is still on its net keeps it, so the procs can run
+# again after each repair. The diodes are fixed once legal, since the
+# clock tree and the repairs would otherwise push them away from the pins
+# to make room. The SRAM clock pins join their nets only at the clock tree
+# stage, so their diodes wait for the route stage.
+set macro_halo 20.0
+
+proc macro_diode_targets {clocks} {
+    global macro_halo
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set targets {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set macro [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            set direction [[$iterm getMTerm] getIoType]
+            if {$direction eq "INPUT"} {
+                if {!$clocks && [string match *_CLK [[$iterm getMTerm] getName]]} {
+                    continue
+                }
+                set tied 0
+                foreach other [$net getITerms] {
+                    if {[[$other getMTerm] getIoType] eq "OUTPUT" && [[[$other getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+                        set tied 1
+                    }
+                }
+                if {$tied} {
+                    continue
+                }
+                set pin [$iterm getBBox]
+                set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+                set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+                set offset [expr {round(($macro_halo + 2.0) * $dbu)}]
+                set edges [list \
+                    [expr {$x - [$macro xMin]}] [list [expr {[$macro xMin] - $offset}] $y] \
+                    [expr {[$macro xMax] - $x}] [list [expr {[$macro xMax] + $offset}] $y] \
+                    [expr {$y - [$macro yMin]}] [list $x [expr {[$macro yMin] - $offset}]] \
+                    [expr {[$macro yMax] - $y}] [list $x [expr {[$macro yMax] + $offset}]]]
+                set nearest [lindex [lsort -stride 2 -index 0 -integer $edges] 1]
+                set target_x [expr {max([$die xMin], min([$die xMax], [lindex $nearest 0]))}]
+                set target_y [expr {max([$die yMin], min([$die yMax], [lindex $nearest 1]))}]
+                lappend targets [list macro $iterm $net $x $y $target_x $target_y]
+            } elseif {$direction eq "OUTPUT"} {
+                foreach sink [$net getITerms] {
+                    set sink_inst [$sink getInst]
+                    set sink_master [$sink_inst getMaster]
+                    if {[[$sink getMTerm] getIoType] ne "INPUT" || [$sink_master isBlock] || [$sink_master getName] eq "sg13g2_antennanp"} {
+                        continue
+                    }
+                    set pin [$sink getBBox]
+                    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+                    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+                    lappend targets [list gate $sink $net $x $y $x $y]
+                }
+            }
+        }
+    }
+    return $targets
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The diodes on their pins' nets, by pin.
+proc macro_diodes {} {
+    set diodes [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set property [odb::dbStringProperty_find $inst protects]
+        if {$property ne "NULL"} {
+            set net [[$inst findITerm A] getNet]
+            if {$net ne "NULL"} {
+                dict lappend diodes [list [$property getValue] [$net getName]] $inst
+            }
+        }
+    }
+    return $diodes
+}
+
+proc place_macro_diodes {clocks} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set diodes [macro_diodes]
+    set index 0
+    set added {}
+    foreach target [macro_diode_targets $clocks] {
+        lassign $target kind iterm net x y target_x target_y
+        if {[dict exists $diodes [list [pin_name $iterm] [$net getName]]]} {
+            continue
+        }
+        while {[$block findInst macro_diode_$index] ne "NULL"} {
+            incr index
+        }
+        set diode [odb::dbInst_create $block $master macro_diode_$index]
+        odb::dbStringProperty_create $diode protects [pin_name $iterm]
+        [$diode findITerm A] connect $net
+        $diode setOrient R0
+        $diode setLocation [expr {$target_x - [$master getWidth] / 2}] [expr {$target_y - [$master getHeight] / 2}]
+        $diode setPlacementStatus PLACED
+        dict set diodes [list [pin_name $iterm] [$net getName]] $diode
+        lappend added $diode
+    }
+    return $added
+}
+
+# Only the new diodes move.
+proc legalize_macro_diodes {clocks} {
+    set added [place_macro_diodes $clocks]
+    if {[llength $added] > 0} {
+        set locked {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    dict for {key insts} [macro_diodes] {
+        foreach inst $insts {
+            $inst setPlacementStatus FIRM
+        }
+    }
+    return [llength $added]
+}
+
+# Pins without a diode on their net, and the farthest diode of each kind.
+proc check_macro_diodes {report clocks} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set diodes [macro_diodes]
+    set missing 0
+    set counts {macro 0 gate 0}
+    set farthest {macro {0 -} gate {0 -}}
+    foreach target [macro_diode_targets $clocks] {
+        lassign $target kind iterm net x y
+        dict incr counts $kind
+        set key [list [pin_name $iterm] [$net getName]]
+        if {![dict exists $diodes $key]} {
+            puts "no diode for [pin_name $iterm] ([$net getName])"
+            incr missing
+            continue
+        }
+        set nearest {}
+        foreach diode [dict get $diodes $key] {
+            set box [$diode getBBox]
+            lappend nearest [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        }
+        set distance [tcl::mathfunc::min {*}$nearest]
+        if {$distance > [lindex [dict get $farthest $kind] 0]} {
+            dict set farthest $kind [list $distance [pin_name $iterm]]
+        }
+    }
+    tee -file $report -append [list puts [format "macro diodes: %d SRAM inputs, farthest %.1f um (%s); %d gates on SRAM outputs, farthest %.1f um (%s); %d pins without one" \
+        [dict get $counts macro] [expr {[lindex [dict get $farthest macro] 0] / double($dbu)}] [lindex [dict get $farthest macro] 1] \
+        [dict get $counts gate] [expr {[lindex [dict get $farthest gate] 0] / double($dbu)}] [lindex [dict get $farthest gate] 1] $missing]]
+    return $missing
+}

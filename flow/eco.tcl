@@ -157,7 +157,9 @@ proc eco_round {round} {
             $inst setPlacementStatus PLACED
         }
     }
+    set diodes [legalize_macro_diodes 1]
     check_placement -verbose
+    tee -file $report -append [list puts "round $round: $diodes diodes placed beside SRAM pins"]
 
     # WIRES TO REDO
     # A net is routed again when its pins changed or one of its cells is
@@ -228,6 +230,10 @@ for {set round 2} {$round <= 3} {incr round} {
     }
     read_extracted $out/6_eco
     eco_round $round
+}
+
+if {[check_macro_diodes $report 1] > 0} {
+    fail "SRAM pins without a diode beside them"
 }
 
 # CLOCK FIGURES AFTER ROUTING

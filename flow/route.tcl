@@ -13,6 +13,14 @@ set report $out/reports/6_route.rpt
 file mkdir [file dirname $report]
 file delete $report
 
+# MACRO DIODES
+# The SRAM clock pins get theirs here, after the clock tree. Only the new
+# diodes move, so that the tree keeps its placement.
+set diodes [legalize_macro_diodes 1]
+check_placement -verbose
+tee -file $report -append [list puts "$diodes diodes placed beside SRAM pins"]
+check_macro_diodes $report 1
+
 # GLOBAL ROUTE
 # Strip 1 blocks Metal2 to Metal4 across the die, so every net between the
 # array band and the north band takes one of its four channels. With 0.65 of
@@ -52,6 +60,7 @@ foreach round {1 2} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence unbuffer,sizeup,swap,clone,split
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
     detailed_placement
+    legalize_macro_diodes 1
     global_route -end_incremental -congestion_report_file $out/reports/6_congestion_repair.rpt
     estimate_parasitics -global_routing
     report_corner_slack $report "after global route and repair round $round"
@@ -97,6 +106,7 @@ set channel [open $drc_file]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 tee -file $report -append [list puts "router DRC violations $violations, antenna violations $antennas"]
+check_macro_diodes $report 1
 if {![design_is_routed]} {
     fail "the design has unrouted nets"
 }

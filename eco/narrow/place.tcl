@@ -34,10 +34,17 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# SRAM DIODES
+place_macro_diodes 0
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
+legalize_macro_diodes 0
 check_placement -verbose
+file mkdir $out/reports
+file delete $out/reports/4_diodes.rpt
+check_macro_diodes $out/reports/4_diodes.rpt 0
 
 # CHECKS
 global_connect
