@@ -291,3 +291,13 @@ up to whole sites and rows (``notch.rst``).
      - 0 (main rules, both), 0 antenna
      - 57.15 and 57.23 mW, clock 9.16 and 9.11 mW; every own check passes
      - hub_net.rst
+   * - SRAM pin diodes, run W: both revisions laid out again with a diode beside every SRAM input and every gate on an SRAM output
+     - fdce20e
+     - sign-off and own checks, both revisions, built stage by stage
+     - +0.159 and +0.178
+     - 0
+     - +0.043 and +0.016
+     - 0
+     - 0 (main rules, both), 0 antenna; strict antenna check 4 and 2 gates marked at up to 201.3 against 200
+     - 3.123 and 2.910 mm2 L; 57.21 and 57.41 mW, clock 9.20 and 9.13 mW; clk spread 0.397 and 0.392 ns at slow; narrowed SRAM lead 0.662 ns missed
+     - sram_diodes.rst

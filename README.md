@@ -12,29 +12,28 @@ outline, delivered in two revisions: `aligner`, the frozen outline, and
 whose south edge lies 79.38 um further north for the next stepping's
 frame-store controller.
 
-**Current build, runs T and U.** The notch is the stage-correction
-block's share rounded up to whole sites and rows (RTL freeze and outline,
-below; run record Notch rounded up, run S). Run T laid out both revisions
-again with the ECO's clock balance of 313d3fc, which also treats late
-gated branches (run record Late gated branches, run T). Run U ran the
-narrowed revision's ECO and later stages again at 3c8ebd9, whose balance
-no longer resizes a buffer on the SRAM hub's shared net (run record Shared
-SRAM hub net, run U); the same ECO rewrites the frozen revision's
-databases byte for byte. `aligner` is signed off: `signoff run
-signoff/aligner.toml -j 6 --record` gave `SIGNOFF PASS aligner: 29
-passed` (run T) and every own check passes, with the spread of `clk` at
-the slow corner at 0.416 ns against the specification's 0.5 ns.
-`aligner_narrow` is signed off: `signoff run signoff/aligner_narrow.toml
--j 8 --record` gave `SIGNOFF PASS aligner_narrow: 30 passed` (run U) and
-every own check passes, with its SRAM clock pins 0.743 to 0.904 ns ahead
-of the registers' mean against 0.7 to 1.3 ns and its `clk` spread at
-0.495 ns at slow. Run V, one `make signoff THREADS=8` on a clean clone
-of 3c8ebd9, built the same databases byte for byte and gave both verdicts
-and every own check again. Release 1.1's power goals are met on both.
+**Current build, run W.** Both revisions were laid out again at fdce20e,
+which gives every SRAM input that logic drives, and every gate that an
+SRAM output drives, an antenna diode of its own beside the pin
+(specification, Macro pins; run record SRAM pin diodes, run W). `signoff
+run signoff/aligner.toml -j 4 --record` gave `SIGNOFF PASS aligner: 29
+passed`, and `signoff run signoff/aligner_narrow.toml -j 6 --record` gave
+`SIGNOFF PASS aligner_narrow: 30 passed`. Every own check of `aligner`
+passes apart from the strict antenna check, and so does every own check of
+`aligner_narrow` apart from that check and the clock check, which reads
+`u_store1.u_img0`'s SRAM clock pin 0.662 ns ahead of the registers at the
+slow corner against the specification's 0.7 ns. The strict antenna check,
+an own check since f7b4039, marks 4 gates on 2 nets of the frozen layout
+(ratios 200.3 and 201.3) and 2 gates on 1 net of the narrowed one (200.1),
+against 200, none of them on an SRAM net. These misses stand in
+`signoff/pending`, so neither revision is signed off under the rule that
+one `make signoff` must give SIGNOFF PASS with every own check passing.
+Run W was built stage by stage in one build folder, not as one clean `make
+signoff`.
 
-| `aligner`, run T | `aligner_narrow`, run U |
+| `aligner`, run W | `aligner_narrow`, run W |
 |---|---|
-| ![routed aligner, run T](runs/late_gates/aligner/layout.png) | ![routed aligner_narrow, run U](runs/hub_net/aligner_narrow/layout.png) |
+| ![routed aligner, run W](runs/sram_diodes/aligner/layout.png) | ![routed aligner_narrow, run W](runs/sram_diodes/aligner_narrow/layout.png) |
 
 **Release 1.0** is commit b2f5fb6, and it is signed off on both revisions
 with the notch rounded down: `signoff run --release` gave `SIGNOFF PASS
@@ -53,41 +52,40 @@ each buffer sized to its load, and the `axil_clk` and SRAM delay cells,
 the clock leaves, the late gates' delay cells and the early branches
 balanced, sized or lifted again on the routed database. Both
 configurations carry goals of `clock_power_mw` at most 13 mW and
-`power_mw` at most 62 mW. Run T meets both goals on `aligner` (57.15 and
-9.16 mW), and run U on `aligner_narrow` (57.23 and 9.11 mW).
+`power_mw` at most 62 mW. Run W meets both goals on `aligner` (57.21 and
+9.20 mW) and on `aligner_narrow` (57.41 and 9.13 mW).
 
 ## Targets and results
 
-Sign-off figures are run T's sign-off run on `aligner`, built at 313d3fc
-(run record Late gated branches, run T), whose final database the ECO of
-3c8ebd9 gives again byte for byte, and run U's on `aligner_narrow`, built
-at 3c8ebd9 (run record Shared SRAM hub net, run U), each on the final
-database with extracted parasitics and 5 % OCV. Own-check figures are
-those runs' own checks on those builds. Both revisions share one netlist,
+Sign-off figures are run W's sign-off runs on both revisions, built at
+fdce20e (run record SRAM pin diodes, run W), each on the final database
+with extracted parasitics and 5 % OCV. Own-check figures are run W's own
+checks on those builds. Both revisions share one netlist,
 so the function rows hold for both.
 
-| target | specification | `aligner`, run T | `aligner_narrow`, run U | source |
+| target | specification | `aligner`, run W | `aligner_narrow`, run W | source |
 |---|---|---|---|---|
-| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup +0.126 ns | setup +0.142 ns | sign-off `slack` |
+| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup +0.159 ns | setup +0.178 ns | sign-off `slack` |
 | AXI4-Lite clock | 66.5 MHz, synchronous to `clk` | within the same figure | within the same figure | sign-off `slack` |
-| hold | uncertainty 50 ps, slow and fast | +0.035 ns fast, +0.101 ns slow | +0.043 ns fast, +0.129 ns slow | sign-off `slack` |
-| scan shift | 25 MHz | setup +14.84 ns, hold +0.035 ns | setup +15.21 ns, hold +0.043 ns | sign-off `slack`, mode `shift` |
+| hold | uncertainty 50 ps, slow and fast | +0.043 ns fast, +0.109 ns slow | +0.016 ns fast, +0.129 ns slow | sign-off `slack` |
+| scan shift | 25 MHz | setup +14.96 ns, hold +0.051 ns | setup +15.40 ns, hold +0.042 ns | sign-off `slack`, mode `shift` |
 | uncertainty, port budgets, modes | as the locked limits | `sdc`, `constrained`, `exceptions`, `corners` pass | the same pass | sign-off |
 | products per cycle | 16 to 32 | 16 | 16 | bench workload, sign-off `goals` |
 | site overhead | under 300 cycles | 29 cycles (18,525 - 18,496) | 29 cycles | bench workload, sign-off `goals` |
 | die area (bounding box) | frozen: at most 3,491,516 um2; narrowed: at most 3,282,024 um2 | 3,491,515 um2 | 3,278,370 um2 | sign-off `goals` |
 | cells | about 32,000 | 34,335 without buffers and ties (35,641 in all) | the same netlist | sign-off `size` |
-| utilization of the L | frozen 50 % at sizing; narrowed about 55 % (plan: 56.7 % placed) | 53.0 % placed, 54.0 % routed | 57.0 % placed, 58.1 % routed | own floorplan and clock checks |
-| clock tree | specification, Clocks and resets: spread 0.5 ns, SRAMs 0.7 to 1.3 ns ahead, `axil_clk` within 0.2 ns | spread 0.416 ns slow, 0.199 ns fast; SRAMs 0.779 to 0.907 ns ahead; `axil_clk` +0.049 ns; insertion 2.22 ns at slow | spread 0.495 ns slow, 0.227 ns fast; SRAMs 0.743 to 0.904 ns ahead; `axil_clk` +0.084 ns; insertion 2.16 ns at slow | own clock check |
-| clock slew | 150 ps at typical | 130.4 ps | 128.9 ps | sign-off `clocks` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 0.491 of 0.595 ns, capacitance 272.4 of 300 fF | no pin over; worst slew 0.562 of 0.595 ns, capacitance 266.7 of 300 fF | sign-off `electrical` |
+| utilization of the L | frozen 50 % at sizing; narrowed about 55 % (plan: 56.7 % placed) | 53.2 % placed, 54.2 % routed | 57.2 % placed, 58.3 % routed | own floorplan and clock checks |
+| clock tree | specification, Clocks and resets: spread 0.5 ns, SRAMs 0.7 to 1.3 ns ahead, `axil_clk` within 0.2 ns | spread 0.397 ns slow, 0.160 ns fast; SRAMs 0.777 to 0.876 ns ahead; `axil_clk` +0.018 ns; insertion 2.23 ns at slow | spread 0.392 ns slow, 0.178 ns fast; SRAMs 0.662 to 0.918 ns ahead at slow (missed), 0.275 to 0.424 ns at fast; `axil_clk` +0.030 ns; insertion 2.10 ns at slow | own clock check |
+| clock slew | 150 ps at typical | 127.6 ps | 131.0 ps | sign-off `clocks` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 0.502 of 0.595 ns, capacitance 282.8 of 300 fF | no pin over; worst slew 0.544 of 0.595 ns (`u_score_odd` `A_MEN`), capacitance 43.9 of 64 fF (`u_score_even` `A_DOUT[2]`) | sign-off `electrical` |
 | parasitics | every loaded net extracted | met | met | sign-off `parasitics` |
-| power | reported; release 1.1 goal at most 62 mW | 57.15 mW | 57.23 mW | sign-off `power`, `goals` |
-| clock network power | reported; release 1.1 goal at most 13 mW | 9.16 mW | 9.11 mW | sign-off `clock_power_mw`, `goals` |
-| static IR drop | 3 % per rail, fed at the chip's 200 um rows | 0.144 % VDD, 0.100 % VSS | 0.206 % VDD, 0.335 % VSS | sign-off `ir` |
+| power | reported; release 1.1 goal at most 62 mW | 57.21 mW | 57.41 mW | sign-off `power`, `goals` |
+| clock network power | reported; release 1.1 goal at most 13 mW | 9.20 mW | 9.13 mW | sign-off `clock_power_mw`, `goals` |
+| static IR drop | 3 % per rail, fed at the chip's 200 um rows | 0.144 % VDD, 0.085 % VSS | 0.197 % VDD, 0.183 % VSS | sign-off `ir` |
 | DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antenna violations | the same | sign-off `drc`, `lvs`, `antenna` |
+| antennas, strict counting | the kit's limit of 200, a diffusion counting only from the metal that joins it | missed: 4 gates on 2 nets at 200.3 and 201.3 | missed: 2 gates on 1 net at 200.1 | own strict antenna check |
 | netlist against RTL | equal | `rtl`, `equiv`, `gatesim` pass | `rtl`, `equiv`, `gatesim` pass | sign-off |
-| narrowed netlist frozen | logic, pins and pin order kept; only the 22 south pins move | - | `frozen`: 0 changes of logic, pins and order against run T's frozen database, 22 excepted south pins | sign-off `frozen`, own pin check |
+| narrowed netlist frozen | logic, pins and pin order kept; only the 22 south pins move | - | `frozen`: 0 changes of logic, pins and order against run W's frozen database, 22 excepted south pins | sign-off `frozen`, own pin check |
 | coverage, mutants | 90 % lines and branches; 85 % of mutants | lines 99.4 %, branches 98.5 %; 29 of 30 and 20 of 20 control mutants | the same | sign-off |
 | scan chains, reset | every chain shifts; no control output unknown after reset | 8 chains of 7,740 flops shift; 8 control outputs known on the RTL and the routed netlist | the same, on its own routed netlist | own checks |
 | hand-off LEF | origin at the die's corner, SIZE of the bounding box, the L on OVERLAP, notch free | passes | passes | own LEF check |
@@ -131,49 +129,46 @@ it was rounded up.
 
 ## Status
 
-Both revisions are signed off on the current outline: `aligner` in run T
-and `aligner_narrow` in run U, each with SIGNOFF PASS and every own check
-passing. `signoff/pending` is empty. Release 1.0 (above) is signed off on
-the notch rounded down.
+Both revisions pass sign-off at fdce20e (run W), and neither is signed
+off: the strict antenna check marks gates on both, and the narrowed
+revision also misses the own clock check's SRAM window at the slow corner;
+these misses stand in `signoff/pending` with their figures. Release 1.0
+(above) is signed off on the notch rounded down. Runs T to V signed off
+both revisions at 3c8ebd9, before the strict check and the SRAM diodes
+(run record Shared SRAM hub net, run U).
 
-* `aligner`: run T built it on a clean clone of 06f46ca through routing
-  (`make route OUT=build/aligner THREADS=8`), and with the clone at
-  313d3fc the ECO, sizing, final and view stages (`make final views`).
-  `signoff run signoff/aligner.toml -j 6 --record` on that build gave
-  `SIGNOFF PASS aligner: 29 passed`, and `make -k own-checks
-  OUT=build/aligner THREADS=2` passed: scan shift, four-state reset of the
-  RTL and the routed netlist, the clock check at both corners (`clk`
-  spread 0.416 ns at slow, 0.199 ns at fast), feed points and LEF. Run U
-  ran its ECO, sizing and final stages again at 3c8ebd9 on that build
-  (`make OUT=build/aligner -o build/aligner/6_route.odb final views
-  THREADS=8`): the ECO database (md5 `bf4adfc8...`) and the final
-  database (md5 `295c9807...`) came out byte for byte as in run T, so run
-  T's sign-off and own checks hold for 3c8ebd9.
-* `aligner_narrow`: run T's `make narrow THREADS=8` started from that
-  frozen final database at 313d3fc; run U ran its ECO and later stages
-  again at 3c8ebd9 (`make -f Makefile OUT=build/aligner_narrow
-  NARROW_STAGE=1 -o build/aligner_narrow/4_place.odb final views
-  THREADS=8`). `signoff run signoff/aligner_narrow.toml -j 8 --record` on
-  that build gave `SIGNOFF PASS aligner_narrow: 30 passed`. The own checks
-  passed: scan shift, four-state reset of the RTL and the routed netlist,
-  the clock check at both corners (`clk` spread 0.495 ns at slow, 0.227 ns
-  at fast; SRAM clock pins 0.743 to 0.904 ns ahead at slow), feed points,
-  LEF, the narrowed floorplan check and the pin check (22 south pins moved
-  in frozen order, notch pins at the frozen coordinates).
-* Run V: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean clone
-  of 3c8ebd9 with an empty build folder took 3 h 29 min and ended with
-  exit status 0, `SIGNOFF PASS aligner: 29 passed`, `SIGNOFF PASS
-  aligner_narrow: 30 passed` and every own check of both revisions
-  passing. Its frozen and narrowed databases, from placement to the final
-  database, are those of runs T and U byte for byte (run record Shared
-  SRAM hub net, run U, section One clean make signoff, run V).
+* `aligner`: `make OUT=build/aligner final views THREADS=8` at fdce20e;
+  the placement, tree and route came from the first try of the build,
+  whose ECO found no SRAM delay cells behind the diodes, and the ECO and
+  later stages were run again after the fix (`-o
+  build/aligner/6_route.odb`). `signoff run signoff/aligner.toml -j 4
+  --record` gave `SIGNOFF PASS aligner: 29 passed`. The own checks
+  passed, apart from the strict antenna check: scan shift, four-state
+  reset of the RTL and the routed netlist, the clock check at both
+  corners (`clk` spread 0.397 ns at slow, 0.160 ns at fast; SRAM clock
+  pins 0.777 to 0.876 ns ahead at slow), feed points, LEF and the
+  floorplan check (53.2 % placed). The strict antenna check marks 4 gates
+  on 2 nets.
+* `aligner_narrow`: `make narrow THREADS=8` at fdce20e from that frozen
+  final database. `signoff run signoff/aligner_narrow.toml -j 6 --record`
+  gave `SIGNOFF PASS aligner_narrow: 30 passed`. The own checks passed,
+  apart from the strict antenna check and the clock check at slow: scan
+  shift, four-state reset of the RTL and the routed netlist, the clock
+  check at fast, feed points, LEF, the narrowed floorplan check (57.2 %
+  placed) and the pin check (22 south pins moved in frozen order). The
+  clock check at slow reads `clk` spread 0.392 ns but
+  `u_store1.u_img0`'s SRAM clock pin 0.662 ns ahead against 0.7 ns, and
+  the strict antenna check marks 2 gates on 1 net.
+* Run W was not one clean `make signoff`. The last such run is run V, at
+  3c8ebd9.
 
 **Frozen netlist.** The frozen revision's final database
 (`build/aligner/6_final.odb` as `make final` builds it) carries
 synthesis's logical netlist, unchanged since adacd4e.
 `signoff/aligner_narrow.toml` names that database as its `[frozen]` start
-and that synthesis netlist for `equiv`; in runs T and U `frozen` found 0
-changes of logic, pins and pin order against run T's frozen database,
+and that synthesis netlist for `equiv`; in runs T, U and W `frozen` found
+0 changes of logic, pins and pin order against the frozen database of its
+build,
 beside the 22 south pins that the configuration excepts.
 
 **What the release rests on.** Release 1.0 was first released from parts:
@@ -229,18 +224,30 @@ Open, and weaknesses:
   drc-extra-aligner`: 862 rules, 0 markers, 2,070 s) and on run U's
   narrowed GDS (`make drc-extra-aligner_narrow`: 862 rules, 0 markers in
   nine marker files, 2,021 s). The SRAM macros are black boxes to them.
-* Not run: the density rules, and the stricter antenna deck, which was
-  started on run K's GDS and stopped at its two-hour limit in rule Ant.i
-  without a result.
-* Run T, `aligner`: setup at slow is +0.126 ns, from `lane_half` into
-  `LANE[8]`'s enable register, read from the report only; hold at fast is
-  +0.035 ns.
-* Run U, `aligner_narrow`: the `clk` spread at slow, 0.495 ns, is 5 ps
-  inside its bound, and the smallest SRAM lead at slow, 0.743 ns
-  (`u_store1.u_img0`), 43 ps above its bound; setup at slow is +0.142 ns,
-  from `lane_half` into `LANE[7]`; hold at fast is +0.043 ns, from
-  `scan_in[6]` into the scan input of `u_store0.img_data[2][24]`; all read
-  from the reports only.
+* Not run: the density rules.
+* The strict antenna check (run W, 15 minutes on `aligner` at three
+  threads, 11 on `aligner_narrow` at four) marks 4 gates on 2 nets of
+  `aligner` (200.3 and 201.3) and 2
+  gates on a clock leaf net of `aligner_narrow` (200.1), against 200
+  (`signoff/pending`). The marked nets are not SRAM nets. The router's
+  own check reads them under its limit (`cam_write_data[15]` at 184 on
+  Metal4 and `net16711` at 199 in `aligner`, the clock leaf net at 199
+  in `aligner_narrow`), from the abstract's gate areas, so no repair
+  round touches them; the flow repairs only nets that its check reads
+  over the limit, and a margin on that check was not tried.
+* Run W, `aligner`: setup at slow is +0.159 ns, from `lane_half` into
+  `LANE[11]`'s `shift_b` register; hold at fast is +0.043 ns, from
+  `u_store1.tpl_data[24]` into the SRAM's `A_DIN[24]`; both read from the
+  reports only.
+* Run W, `aligner_narrow`: the smallest SRAM lead at slow is 0.662 ns
+  (`u_store1.u_img0`), under its bound of 0.7 ns (`signoff/pending`).
+  The `clk` registers' mean came 0.09 ns earlier than in run U (2.30
+  against 2.40 ns on the ECO's extraction) and the SRAM branch only 0.07
+  ns, and the ECO had no delay cell left on that branch to take out and
+  both of its repeaters already at `sg13g2_buf_16`. Setup at slow is
+  +0.178 ns, from `lane_half` into `LANE[10]`; hold at fast is +0.016
+  ns, from `u_store0.tpl_data[47]` into the SRAM's `A_DIN[47]`; both
+  read from the reports only.
 * The ECO judges the clock on the flow's extraction, with the SDC's 5 %
   derate and the slow corner's capacitance scale of 1.12, and reads a net
   that it changes on its old extraction until the round routes it, so a
@@ -273,7 +280,9 @@ checks the model and its cases, runs `signoff run signoff/aligner.toml
 placement, runs `signoff run --early` on the placed database and holds it to
 the floorplan and scan targets (`make check-floorplan`, and
 `make check-floorplan-bad`, which must see that check fail on a score
-macro moved into the notch and on a notch rounded down).
+macro moved into the notch and on a notch rounded down). It also runs
+`make check-antenna-bad`, which must see the strict antenna check mark two
+small test gates and pass a third.
 
 | command | what it does |
 |---|---|
@@ -282,7 +291,7 @@ macro moved into the notch and on a notch rounded down).
 | `make views` | hand-off views into `build/aligner/views`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode |
 | `make narrow` | the narrowed revision into `build/aligner_narrow`, from the frozen final database, with its views |
 | `make signoff` | both revisions to GDS and views, `signoff run` on `signoff/aligner.toml` and `signoff/aligner_narrow.toml`, and the own checks of both (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
-| `make own-checks` | scan shift, four-state reset of the RTL and the netlist, clock tree, feed points and LEF checks (`make own-checks-bad` must see each fail) |
+| `make own-checks` | scan shift, four-state reset of the RTL and the netlist, clock tree, feed points, LEF and strict antenna checks (`make own-checks-bad` must see each fail) |
 | `make check-narrow-floorplan`, `make check-narrow-pins` | the narrowed revision's floorplan and pin checks (each with a `-bad` target) |
 | `make report` | placed timing, utilization and layout picture |
 | `make early` | `signoff run --early` on the placed database |
@@ -322,5 +331,5 @@ model. `model/gen_cases.py` writes the tiles and the model's records into
 | `flow/` | Yosys and OpenROAD scripts, one for each stage, and the view writers |
 | `eco/` | the narrowed revision's own scripts and checks |
 | `signoff/` | sign-off configurations of both revisions, the locked limits, the generated feed points and the pending list |
-| `checks/` | the project's own checks: scan shift, four-state reset, clock tree, LEF |
+| `checks/` | the project's own checks: scan shift, four-state reset, clock tree, LEF, strict antenna counting |
 | `runs/` | run table and records |
