@@ -227,14 +227,14 @@ Open, and weaknesses:
 * Not run: the density rules.
 * The strict antenna check (run W, 15 minutes on `aligner` at three
   threads, 11 on `aligner_narrow` at four) marks 4 gates on 2 nets of
-  `aligner` (200.3 and 201.3) and 2
-  gates on a clock leaf net of `aligner_narrow` (200.1), against 200
-  (`signoff/pending`). The marked nets are not SRAM nets. The router's
-  own check reads them under its limit (`cam_write_data[15]` at 184 on
-  Metal4 and `net16711` at 199 in `aligner`, the clock leaf net at 199
-  in `aligner_narrow`), from the abstract's gate areas, so no repair
-  round touches them; the flow repairs only nets that its check reads
-  over the limit, and a margin on that check was not tried.
+  `aligner` (200.3 and 201.3) and 2 gates on a clock leaf net of
+  `aligner_narrow` (200.1), against 200 (`signoff/pending`). The marked
+  nets are not SRAM nets. The router's own check reads them under its
+  limit (`cam_write_data[15]` at 184 on Metal4 and `net16711` at 199 in
+  `aligner`, the clock leaf net at 199 in `aligner_narrow`), from the
+  abstract's gate areas, so no repair round touches them; the flow
+  repairs only nets that its check reads over the limit, and a margin on
+  that check was not tried.
 * Run W, `aligner`: setup at slow is +0.159 ns, from `lane_half` into
   `LANE[11]`'s `shift_b` register; hold at fast is +0.043 ns, from
   `u_store1.tpl_data[24]` into the SRAM's `A_DIN[24]`; both read from the
