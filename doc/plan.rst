@@ -479,9 +479,10 @@ trunk, gated or not, and balance comes from the topology. A register that
 hung on an inner buffer joins the nearest leaf within 60 um that has room.
 Each gate's own tree is rebuilt the same way up to one top buffer, beside
 which the gate then stands, since sg13g2_slgcp_1 is the only gate cell and
-drives a long net slowly. The SRAM branch hangs on the trunk's centre
-buffer through one hub buffer, which leaves seven of that buffer's eight
-loads to the register tree.
+drives a long net slowly. The SRAM branch takes its clock through one hub
+buffer that stands beside the trunk's centre buffer on that buffer's
+input, so the SRAM pins do not pay the centre buffer's delay, and all
+eight of its loads are left to the register tree.
 
 Each buffer of the levels and each leaf is then sized to its load, leaves
 first, each level on a new estimate: sg13g2_buf_2 up to 70 fF, which it
@@ -594,8 +595,8 @@ advance, and taps higher up that tree slow every gate below them. The SRAM
 clock pins therefore leave the tree for a branch of their own from its top:
 one buffer for each group of pins within 600 um (a strip 0 macro with the
 one above it in strip 1, and each score macro), fed by repeaters every
-300 um from the trunk's centre buffer, and then one delay cell of their own
-at most to reach their advance. The ``axil_clk`` tree has about a thirtieth of the sinks
+300 um from the hub beside the trunk's centre buffer, and then one delay
+cell of their own at most to reach their advance. The ``axil_clk`` tree has about a thirtieth of the sinks
 of the ``clk`` tree, so delay cells at its port bring its mean arrival to
 that of ``clk``.
 
@@ -607,7 +608,9 @@ delay cells again on the routed database's extraction at the slow corner,
 in its first round. The ``axil_clk`` port cells are swapped among the delay
 cells, or one is added or removed, until the two means are within 0.05 ns.
 An SRAM clock pin more than 0.1 ns from its 1.0 ns advance has its own delay
-cell swapped, added beside the pin or removed. Before these balances the
+cell swapped, added beside the pin or removed. The SRAM steps read the
+slow corner as the own clock check does, on the nominal extraction and
+without the SDC's derate, which put the lead about 0.07 ns higher. Before these balances the
 same round sizes each buffer that drives register clock pins on its
 extracted load (``sg13g2_buf_2`` up to 64 fF, about 140 ps of slew at the
 typical corner against the limit of 150 ps). It then treats both ends of
@@ -621,12 +624,13 @@ before the mean, read on the extraction before any cell is added, gets
 one delay cell in front of it, chosen so that its earliest register comes
 nearest to 0.12 ns before the mean and its latest stays within 0.2 ns
 after it. An SRAM clock pin with no delay cell of its own and less than
-0.8 ns of lead on the flow's extraction has the buffers of its branch
+0.8 ns of lead, so read, has the buffers of its branch
 swapped to ``sg13g2_buf_16`` where that brings it nearer its target, up to
 the last whose input net has no other load: a new master on the SRAM
 hub's net would have the round route that net again, which moves every
 SRAM branch. The ECO report ends with the same clock figures on the last
-round's extraction.
+round's extraction, and with the SRAM leads on it as the clock check reads
+them.
 
 The own clock check holds the routed tree to these targets.
 
@@ -747,6 +751,15 @@ only through the metal that joins them, so the diode must sit where the
 first routed metal reaches it. A tied input needs none, because its tie
 cell stands as near. The flow places the diodes before legalization, fixes
 them, and adds one wherever a repair gives a pin a new net.
+
+The router's antenna repair takes its ratio margin only at global route,
+and on detailed routes it repairs only nets over the limit, while the
+strict counting of the own antenna check reads some nets up to 9 % above
+the router's check. After each detailed route, once the router's repair
+leaves no violation, every gate pin that the router's check reads above
+85 % of its required ratio on any layer therefore gets a diode beside it,
+named in its ``protects`` property like the SRAM diodes, and its net is
+routed again; a second such pass follows if the first changed anything.
 
 Floorplan
 ---------

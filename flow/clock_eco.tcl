@@ -17,8 +17,9 @@ set sram_tolerance 0.1
 # from the clk port, so it takes no source latency from clk and the two
 # corners of the session do not mix in it. On run K's routed database the
 # fast means matched a session with the fast corner alone to 1 ps.
-# Arrivals carry the SDC's late derate of 5 %, as at the tree stage, so
-# they read about 5 % above the clock check's.
+# Arrivals carry the SDC's late derate of 5 %, as at the tree stage, apart
+# from those of the SRAM steps, which read the slow corner as the clock
+# check does (SRAM LEAD AS THE CLOCK CHECK READS IT, below).
 proc routed_arrival {pin clock corner} {
     if {$corner eq "slow"} {
         set arrival [get_property $pin arrival_max_rise]
@@ -92,9 +93,10 @@ proc routed_clock_sinks {} {
 # before the swaps where possible.
 set routed_changed_nets [dict create]
 set routed_marked 0
+set sram_check_view 0
 
 proc reread_extracted {} {
-    global routed_changed_nets routed_marked routed_spef_prefix
+    global routed_changed_nets routed_marked routed_spef_prefix sram_check_view
     estimate_parasitics -placement
 
     # The extraction names the cells and pins from before the balance.
@@ -103,7 +105,11 @@ proc reread_extracted {} {
         suppress_message STA $id
     }
     foreach corner {slow fast} {
-        read_spef -corner $corner $routed_spef_prefix.$corner.spef
+        set spef $routed_spef_prefix.$corner.spef
+        if {$corner eq "slow" && $sram_check_view} {
+            set spef $routed_spef_prefix.spef
+        }
+        read_spef -corner $corner $spef
     }
     foreach id {1648 1650 1651} {
         unsuppress_message STA $id
@@ -868,18 +874,58 @@ proc trim_late_gates {sinks} {
     return $lines
 }
 
+# SRAM LEAD AS THE CLOCK CHECK READS IT
+# The own clock check reads the slow corner on the nominal extraction with
+# no derate, and holds each SRAM clock pin 0.7 to 1.3 ns ahead of the
+# registers' mean so read. The rest of the ECO reads capacitance scaled by
+# 1.12 and the SDC's late derate of 5 %, which put the lead about 0.07 ns
+# above the check's on the narrowed revision (0.735 against 0.662 ns), so
+# the SRAM steps switch to the check's reading and back.
+proc sdc_derates {} {
+    global func_sdc
+    set channel [open $func_sdc]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set count 0
+    foreach line $lines {
+        if {[regexp {^\s*set_timing_derate\s} $line]} {
+            eval $line
+            incr count
+        }
+    }
+    if {$count == 0} {
+        fail "no set_timing_derate in $func_sdc"
+    }
+}
+
+proc sram_view {check} {
+    global sram_check_view
+    set sram_check_view $check
+    if {$check} {
+        unset_timing_derate
+        set_corner_parasitics 1.0
+    } else {
+        set_corner_parasitics
+        sdc_derates
+    }
+    reread_extracted
+}
+
+# The SRAM pins' lead over the registers' mean in the view loaded.
+proc sram_leads {sinks} {
+    set mean [routed_mean [dict get $sinks clk] clk slow]
+    set leads [lsort -real [lmap pin [dict get $sinks macros] {expr {$mean - [routed_arrival $pin clk slow]}}]]
+    return [format "registers' mean %.3f ns, SRAM pins %.3f to %.3f ns ahead" $mean [lindex $leads 0] [lindex $leads end]]
+}
+
 # LATE SRAM BRANCHES
 # An SRAM clock pin with no delay cell of its own cannot be made earlier by
-# the delay cells below. In run T's narrowed build the clock pins of
-# u_store0.u_img0 and u_store1.u_img0 had none and read 0.745 ns ahead of
-# the mean of clk in the ECO, and 0.682 ns in the clock check, against the
-# specification's 0.7 ns: the clock check's nominal extraction read 0.06
-# to 0.09 ns less lead than the ECO's on both builds. Their branch runs
-# from the SRAM hub through three sg13g2_buf_8 repeaters, each with about
-# 300 um of wire, to an sg13g2_buf_16 beside the macros. A pin with no
-# cell of its own and less than 0.8 ns of lead has the buffers of its
-# branch swapped to sg13g2_buf_16, from its own driver up, and each swap
-# is kept if it brings the pin nearer its target.
+# the delay cells below. The far branches run from the SRAM hub through up
+# to three repeaters, each with about 300 um of wire, to an sg13g2_buf_16
+# beside the macros. A pin with no cell of its own and less than 0.8 ns of
+# lead has the buffers of its branch swapped to sg13g2_buf_16, from its
+# own driver up, and each swap is kept if it brings the pin nearer its
+# target.
 #
 # Only buffers whose input net has no other load are swapped. A new master
 # moves its input pin, so the round routes that net again, and the
@@ -982,6 +1028,8 @@ proc balance_routed_clocks {report spef_prefix} {
     # SRAM pins in pairs share a branch buffer, so a cell that one of them
     # gains or loses moves the other. The pins are balanced again while a
     # pass changes a cell.
+    sram_view 1
+    set sram_before [sram_leads $sinks]
     set target [expr {[routed_mean [dict get $sinks clk] clk slow] - $sram_advance}]
     lappend lines {*}[speed_late_sram_branches [dict get $sinks macros] $target]
     for {set pass 1} {$pass <= 3} {incr pass} {
@@ -994,6 +1042,9 @@ proc balance_routed_clocks {report spef_prefix} {
             break
         }
     }
+    lappend lines "SRAM leads as the clock check reads them: before the balance $sram_before" \
+        "SRAM leads as the clock check reads them: after the balance [sram_leads $sinks]"
+    sram_view 0
     set axil_after [axil_offset $sinks slow]
     if {abs($axil_after) > abs($axil_before) + 0.001} {
         fail [format "the axil_clk port ends %.3f ns off, further than the %.3f ns it started at" $axil_after $axil_before]

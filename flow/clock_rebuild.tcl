@@ -387,8 +387,8 @@ foreach gate_inst [$rebuild_block getInsts] {
 }
 
 # REGISTER TREES
-# The top buffer of each clock keeps its other loads (the SRAM branch),
-# and the register tree takes the slots left under the fanout limit.
+# The top buffer of each clock keeps any SRAM branch that no hub takes
+# over, and the register tree takes the slots left under the fanout limit.
 foreach port {clk axil_clk} {
     set top [dict get $tree_top $port]
     set top_net [[$top findITerm X] getNet]
@@ -400,9 +400,15 @@ foreach port {clk axil_clk} {
     }
     # With the SRAM branch on six of the top's eight loads, the register
     # tree had to narrow to two nodes, a level more than its loads need.
-    # The SRAM branch therefore takes one load of the top through a hub
-    # buffer beside it.
+    # The SRAM branch therefore leaves the top for a hub buffer beside it,
+    # on the top's input net, so that the SRAM pins do not pay the top's
+    # own delay (about 0.2 ns at the slow corner): the farthest pins, which
+    # have no delay cell of their own, need it to reach their lead.
     if {$kept > 1} {
+        set top_input [[$top findITerm A] getNet]
+        if {$top_input eq "NULL"} {
+            fail "[$top getName] has no input net for the SRAM hub"
+        }
         set hub_net [odb::dbNet_create $rebuild_block sram_clock_hub_net]
         $hub_net setSigType CLOCK
         set hub [odb::dbInst_create $rebuild_block [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_hub]
@@ -413,13 +419,13 @@ foreach port {clk axil_clk} {
                 $iterm connect $hub_net
             }
         }
-        [$hub findITerm A] connect $top_net
+        [$hub findITerm A] connect $top_input
         lassign [rebuild_centre $top] x y
         lassign [rebuild_free_point $x [expr {$y + 10 * $rebuild_dbu}]] x y
         $hub setLocation $x $y
         $hub setPlacementStatus PLACED
-        puts "$port: the SRAM branch's $kept loads of [$top getName] moved to sram_clock_hub"
-        set kept 1
+        puts "$port: the SRAM branch's $kept loads of [$top getName] moved to sram_clock_hub, beside it on [$top_input getName]"
+        set kept 0
     }
     set created [rebuild_tree [$top findITerm X] {^sram_clock} [expr {8 - $kept}] ctree_$port]
     lappend rebuilt_buffers {*}$created

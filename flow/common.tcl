@@ -285,3 +285,154 @@ proc check_macro_diodes {report clocks} {
         [dict get $counts gate] [expr {[lindex [dict get $farthest gate] 0] / double($dbu)}] [lindex [dict get $farthest gate] 1] $missing]]
     return $missing
 }
+
+# ANTENNA REPAIR ON DETAILED ROUTES
+# The router's antenna repair takes its ratio margin only at global route;
+# on detailed routes repair_antennas repairs nothing under the limit. The
+# kit's deck with the strict counting of the own antenna check reads some
+# nets above what check_antennas reads, by up to 9 % (a net that
+# check_antennas read at 184 of 200 it read at 200.3). Once the router's own
+# repair leaves no violation, each gate pin that check_antennas reads above
+# 85 % of its required ratio on any layer therefore gets a diode beside the
+# pin, named in its protects property as the SRAM diodes are, and its net
+# is routed again. A pin that already has such a diode is left as it is.
+set antenna_margin 0.85
+
+# Gate pins above the margin, as a dict of pin name to {net ratio}, from
+# check_antennas' verbose report of every net.
+proc near_limit_pins {report_file} {
+    global antenna_margin
+    file delete $report_file
+    check_antennas -verbose -report_file $report_file
+    if {![file exists $report_file]} {
+        fail "check_antennas wrote no report to $report_file"
+    }
+    set pins [dict create]
+    set channel [open $report_file]
+    set net ""
+    set pin ""
+    set ratio ""
+    set read 0
+    while {[gets $channel line] >= 0} {
+        set line [string trim $line]
+        if {[string match "Net: *" $line]} {
+            set net [string range $line 5 end]
+            set pin ""
+        } elseif {[string match "Pin: *" $line]} {
+            set pin [lindex [split [string trim [string range $line 5 end]]] 0]
+        } elseif {[regexp {^(?:Partial|Cumulative) area ratio:\s+([0-9.]+)$} $line -> value]} {
+            set ratio $value
+        } elseif {[regexp {^Required ratio:\s+([0-9.]+) } $line -> required]} {
+            incr read
+            if {$required > 0 && $ratio ne "" && $pin ne "" && $ratio > $antenna_margin * $required} {
+                set share [expr {$ratio / $required}]
+                if {![dict exists $pins $pin] || [lindex [dict get $pins $pin] 1] < $share} {
+                    dict set pins $pin [list $net $share]
+                }
+            }
+        } elseif {$line ne "" && ![string match "Layer: *" $line]} {
+            close $channel
+            fail "unparsed line in $report_file: $line"
+        }
+    }
+    close $channel
+    if {$read == 0} {
+        fail "no antenna ratio in $report_file"
+    }
+    return $pins
+}
+
+# Diodes beside the pins above the margin; the new diodes alone move.
+proc place_margin_diodes {report_file} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set diodes [macro_diodes]
+    set added {}
+    set index 0
+    dict for {name entry} [near_limit_pins $report_file] {
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            fail "antenna report names an unknown instance in $name"
+        }
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+            continue
+        }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            fail "antenna report names an unknown pin $name"
+        }
+        set net [$iterm getNet]
+        if {[dict exists $diodes [list [pin_name $iterm] [$net getName]]]} {
+            continue
+        }
+        while {[$block findInst antenna_margin_diode_$index] ne "NULL"} {
+            incr index
+        }
+        set box [$iterm getBBox]
+        set diode [odb::dbInst_create $block $master antenna_margin_diode_$index]
+        odb::dbStringProperty_create $diode protects [pin_name $iterm]
+        [$diode findITerm A] connect $net
+        $diode setOrient R0
+        $diode setLocation [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}] \
+            [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+        $diode setPlacementStatus PLACED
+        dict set diodes [list [pin_name $iterm] [$net getName]] $diode
+        lappend added $diode
+        puts [format "antenna margin: diode beside %s on %s, %.1f %% of its required ratio" [pin_name $iterm] [$net getName] [expr {100.0 * [lindex $entry 1]}]]
+    }
+    if {[llength $added] > 0} {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        foreach diode $added {
+            $diode setPlacementStatus FIRM
+        }
+    }
+    return $added
+}
+
+# The router's repair while check_antennas finds a violation, then the
+# margin diodes and a route of their nets, twice at most. Returns the
+# violations that check_antennas reads at the end.
+proc route_antennas {drc_file antenna_file report label} {
+    set antennas [check_antennas -report_file $antenna_file]
+    for {set margin_pass 0} {1} {incr margin_pass} {
+        for {set pass 1} {$antennas > 0 && $pass <= 5} {incr pass} {
+            repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+            global_connect
+            detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
+            set antennas [check_antennas -report_file $antenna_file]
+        }
+        if {$antennas > 0 || $margin_pass == 2} {
+            break
+        }
+        global_route -start_incremental
+        set added [place_margin_diodes $antenna_file.margin]
+        tee -file $report -append [list puts "$label: [llength $added] diodes beside pins above [format %.0f [expr {100 * $::antenna_margin}]] % of their antenna limit"]
+        if {[llength $added] == 0} {
+            global_route -end_incremental
+            break
+        }
+        foreach diode $added {
+            set wire [[[$diode findITerm A] getNet] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_connect
+        global_route -end_incremental
+        detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
+        set antennas [check_antennas -report_file $antenna_file]
+    }
+    file delete $antenna_file.margin
+    return $antennas
+}

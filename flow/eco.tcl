@@ -199,13 +199,7 @@ proc eco_round {round} {
     # DETAILED ROUTE
     set drc_file $out/reports/6_eco_drc.rpt
     detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
-    set antennas [check_antennas -report_file $out/reports/6_eco_antenna.rpt]
-    for {set pass 1} {$antennas > 0 && $pass <= 5} {incr pass} {
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-        global_connect
-        detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
-        set antennas [check_antennas -report_file $out/reports/6_eco_antenna.rpt]
-    }
+    set antennas [route_antennas $drc_file $out/reports/6_eco_antenna.rpt $report "round $round"]
     set channel [open $drc_file]
     set violations [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
@@ -240,4 +234,10 @@ if {[check_macro_diodes $report 1] > 0} {
 # The balance reads the clock before a round routes its changes. The same
 # figures on the last round's extraction show what the new wires gave.
 tee -file $report -append [list puts "clock figures on the last round's extraction\n[join [routed_clock_figures [routed_clock_sinks]] \n]"]
+# The same extraction read as the clock check reads it, for the SRAM leads.
+set routed_changed_nets [dict create]
+set routed_spef_prefix $out/6_eco
+sram_view 1
+tee -file $report -append [list puts "SRAM leads on the last round's extraction as the clock check reads them: [sram_leads [routed_clock_sinks]]"]
+sram_view 0
 report_routed_timing $report

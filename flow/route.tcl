@@ -95,13 +95,7 @@ detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
 # Long Metal2 and Metal3 runs along the strips break the rule again once
 # they are routed in detail. Each round of diodes reroutes only the nets it
 # touched, and on detailed routes the repair takes a single iteration.
-set antennas [check_antennas -report_file $out/reports/6_antenna.rpt]
-for {set round 1} {$antennas > 0 && $round <= 5} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-    global_connect
-    detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
-    set antennas [check_antennas -report_file $out/reports/6_antenna.rpt]
-}
+set antennas [route_antennas $drc_file $out/reports/6_antenna.rpt $report "detailed route"]
 set channel [open $drc_file]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel

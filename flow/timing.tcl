@@ -1,8 +1,9 @@
 # WIRE PARASITICS BY CORNER
 # The flow's layer values are nominal. Sign-off extracts with nominal rules
 # and scales capacitance by 1.12 at the slow corner and by 0.88 at the fast
-# one, so the estimates here follow the same spread.
-proc set_corner_parasitics {} {
+# one, so the estimates here follow the same spread. The ECO's SRAM clock
+# steps give the slow corner a scale of 1 to read it as the clock check does.
+proc set_corner_parasitics {{slow_scale 1.12}} {
     set_parasitics
     set layers {
         Metal1 8.54576E-03 1e-10
@@ -11,7 +12,7 @@ proc set_corner_parasitics {} {
         Metal4 6.31424E-04 1.66454E-04
         Metal5 6.84051E-04 8.57431E-05
     }
-    foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach {corner scale} [list slow $slow_scale fast 0.88] {
         foreach {layer resistance capacitance} $layers {
             set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
         }
