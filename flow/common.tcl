@@ -296,6 +296,9 @@ proc check_macro_diodes {report clocks} {
 # 85 % of its required ratio on any layer therefore gets a diode beside the
 # pin, named in its protects property as the SRAM diodes are, and its net
 # is routed again. A pin that already has such a diode is left as it is.
+# Each such pass costs a detailed route of the whole block (7 to 8 minutes
+# at four threads), so the passes run only on the database that a stage
+# writes last: at the end of the ECO and in the sizing rounds.
 set antenna_margin 0.85
 
 # Gate pins above the margin, as a dict of pin name to {net ratio}, from
@@ -400,10 +403,11 @@ proc place_margin_diodes {report_file} {
     return $added
 }
 
-# The router's repair while check_antennas finds a violation, then the
-# margin diodes and a route of their nets, twice at most. Returns the
-# violations that check_antennas reads at the end.
-proc route_antennas {drc_file antenna_file report label} {
+# The router's repair while check_antennas finds a violation, then as many
+# passes of margin diodes and a route of their nets as asked, each
+# followed by the router's repair again. Returns the violations that
+# check_antennas reads at the end.
+proc route_antennas {drc_file antenna_file report label {margin_passes 0}} {
     set antennas [check_antennas -report_file $antenna_file]
     for {set margin_pass 0} {1} {incr margin_pass} {
         for {set pass 1} {$antennas > 0 && $pass <= 5} {incr pass} {
@@ -412,7 +416,7 @@ proc route_antennas {drc_file antenna_file report label} {
             detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
             set antennas [check_antennas -report_file $antenna_file]
         }
-        if {$antennas > 0 || $margin_pass == 2} {
+        if {$antennas > 0 || $margin_pass == $margin_passes} {
             break
         }
         global_route -start_incremental

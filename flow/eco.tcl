@@ -226,6 +226,26 @@ for {set round 2} {$round <= 3} {incr round} {
     eco_round $round
 }
 
+# ANTENNA MARGIN
+# The diodes at pins near the antenna limit go in once the rounds are done
+# (ANTENNA REPAIR ON DETAILED ROUTES in flow/common.tcl).
+set drc_file $out/reports/6_eco_drc.rpt
+set diodes_before [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
+set antennas [route_antennas $drc_file $out/reports/6_eco_antenna.rpt $report "antenna margin" 2]
+set diodes_after [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
+set channel [open $drc_file]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+tee -file $report -append [list puts "antenna margin: [expr {$diodes_after - $diodes_before}] diodes in all, router DRC violations $violations, antenna violations $antennas"]
+if {![design_is_routed]} {
+    fail "the design has unrouted nets"
+}
+if {$diodes_after != $diodes_before} {
+    write_checkpoint 6_eco
+    extract_corners $out/6_eco
+    report_corner_slack $report "after the antenna margin's routes, extracted"
+}
+
 if {[check_macro_diodes $report 1] > 0} {
     fail "SRAM pins without a diode beside them"
 }
