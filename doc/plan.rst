@@ -755,13 +755,15 @@ them, and adds one wherever a repair gives a pin a new net.
 The router's antenna repair takes its ratio margin only at global route,
 and on detailed routes it repairs only nets over the limit, while the
 strict counting of the own antenna check reads some nets up to 9 % above
-the router's check. At the end of the ECO, and in each sizing round after
-it, once the router's repair leaves no violation, every gate pin that the
-router's check reads above 85 % of its required ratio on any layer
-therefore gets a diode beside it, named in its ``protects`` property like
-the SRAM diodes, and its net is routed again, in two passes at most. Each
-pass costs a detailed route of the whole block, so the earlier stages
-leave it out.
+the router's check. At the end of the ECO, once the router's repair leaves
+no violation, every gate pin that the router's check reads above 85 % of
+its required ratio on any layer therefore gets a diode beside it, named in
+its ``protects`` property like the SRAM diodes, and its net is routed
+again, in two passes at most, each followed by the router's repair. The
+new routes can break the rule on other nets, so the ECO keeps the result
+only when the router then reads no antenna or DRC violation, and keeps its
+last round's database otherwise. Each pass costs a detailed route of the
+whole block, so the other stages leave it out.
 
 Floorplan
 ---------

@@ -297,8 +297,8 @@ proc check_macro_diodes {report clocks} {
 # pin, named in its protects property as the SRAM diodes are, and its net
 # is routed again. A pin that already has such a diode is left as it is.
 # Each such pass costs a detailed route of the whole block (7 to 8 minutes
-# at four threads), so the passes run only on the database that a stage
-# writes last: at the end of the ECO and in the sizing rounds.
+# at four threads), so the passes run once, at the end of the ECO, which
+# keeps their result only if the router then reads no violation.
 set antenna_margin 0.85
 
 # Gate pins above the margin, as a dict of pin name to {net ratio}, from

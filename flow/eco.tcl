@@ -226,26 +226,6 @@ for {set round 2} {$round <= 3} {incr round} {
     eco_round $round
 }
 
-# ANTENNA MARGIN
-# The diodes at pins near the antenna limit go in once the rounds are done
-# (ANTENNA REPAIR ON DETAILED ROUTES in flow/common.tcl).
-set drc_file $out/reports/6_eco_drc.rpt
-set diodes_before [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
-set antennas [route_antennas $drc_file $out/reports/6_eco_antenna.rpt $report "antenna margin" 2]
-set diodes_after [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
-set channel [open $drc_file]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-tee -file $report -append [list puts "antenna margin: [expr {$diodes_after - $diodes_before}] diodes in all, router DRC violations $violations, antenna violations $antennas"]
-if {![design_is_routed]} {
-    fail "the design has unrouted nets"
-}
-if {$diodes_after != $diodes_before} {
-    write_checkpoint 6_eco
-    extract_corners $out/6_eco
-    report_corner_slack $report "after the antenna margin's routes, extracted"
-}
-
 if {[check_macro_diodes $report 1] > 0} {
     fail "SRAM pins without a diode beside them"
 }
@@ -261,3 +241,29 @@ sram_view 1
 tee -file $report -append [list puts "SRAM leads on the last round's extraction as the clock check reads them: [sram_leads [routed_clock_sinks]]"]
 sram_view 0
 report_routed_timing $report
+
+# ANTENNA MARGIN
+# The diodes at pins near the antenna limit go in once the rounds are done
+# and reported (ANTENNA REPAIR ON DETAILED ROUTES in flow/common.tcl). The
+# routes of their nets can break the rule on other nets, and in run X's
+# frozen build five rounds of the router's repair left one net over the
+# limit. The result is therefore kept only when the router reads no
+# antenna and no DRC violation; otherwise the last round's database, which
+# is already written with its extraction, stands.
+set drc_file $out/reports/6_eco_drc.rpt
+set diodes_before [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
+set antennas [route_antennas $drc_file $out/reports/6_eco_antenna.rpt $report "antenna margin" 2]
+set diodes_after [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] sg13g2_antennanp]]
+set channel [open $drc_file]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+tee -file $report -append [list puts "antenna margin: [expr {$diodes_after - $diodes_before}] diodes in all, router DRC violations $violations, antenna violations $antennas"]
+if {$diodes_after == $diodes_before} {
+    tee -file $report -append {puts "antenna margin: no diode added, the last round's database stands"}
+} elseif {$antennas == 0 && $violations == 0 && [design_is_routed]} {
+    write_checkpoint 6_eco
+    extract_corners $out/6_eco
+    report_corner_slack $report "after the antenna margin's routes, extracted"
+} else {
+    tee -file $report -append {puts "antenna margin dropped: its routes leave violations, the last round's database stands"}
+}

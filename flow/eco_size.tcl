@@ -113,7 +113,7 @@ proc sizing_round {round prefix} {
 
     set drc_file $out/reports/6_size_drc.rpt
     detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
-    set antennas [route_antennas $drc_file $out/reports/6_size_antenna.rpt $report "round $round" 2]
+    set antennas [route_antennas $drc_file $out/reports/6_size_antenna.rpt $report "round $round"]
     set channel [open $drc_file]
     set violations [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
