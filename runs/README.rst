@@ -301,3 +301,13 @@ up to whole sites and rows (``notch.rst``).
      - 0 (main rules, both), 0 antenna; strict antenna check 4 and 2 gates marked at up to 201.3 against 200
      - 3.123 and 2.910 mm2 L; 57.21 and 57.41 mW, clock 9.20 and 9.13 mW; clk spread 0.397 and 0.392 ns at slow; narrowed SRAM lead 0.662 ns missed
      - sram_diodes.rst
+   * - one clean make signoff, run X: make signoff THREADS=12 SIGNOFF_FLAGS=--record on a clean clone, empty build folder, with the SRAM hub beside the trunk's centre buffer, the ECO's SRAM steps read as the clock check, and antenna margin diodes
+     - 24477db
+     - sign-off and own checks, both revisions (3 h 51 min)
+     - +0.086 and +0.190
+     - 0
+     - +0.035 and +0.043
+     - 0
+     - 0 (main rules, both); sign-off antenna fails 1 net of the frozen revision (361.13 against 200); strict antenna check 4 gates marked on the frozen revision, none on the narrowed one
+     - 3.123 and 2.910 mm2 L; 57.22 and 57.56 mW, clock 9.22 and 9.29 mW; clk spread 0.386 and 0.393 ns at slow; SRAM lead 0.907 to 1.058 and 0.842 to 0.979 ns at slow
+     - sram_lead.rst

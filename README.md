@@ -12,28 +12,26 @@ outline, delivered in two revisions: `aligner`, the frozen outline, and
 whose south edge lies 79.38 um further north for the next stepping's
 frame-store controller.
 
-**Current build, run W.** Both revisions were laid out again at fdce20e,
-which gives every SRAM input that logic drives, and every gate that an
-SRAM output drives, an antenna diode of its own beside the pin
-(specification, Macro pins; run record SRAM pin diodes, run W). `signoff
-run signoff/aligner.toml -j 4 --record` gave `SIGNOFF PASS aligner: 29
-passed`, and `signoff run signoff/aligner_narrow.toml -j 6 --record` gave
-`SIGNOFF PASS aligner_narrow: 30 passed`. Every own check of `aligner`
-passes apart from the strict antenna check, and so does every own check of
-`aligner_narrow` apart from that check and the clock check, which reads
-`u_store1.u_img0`'s SRAM clock pin 0.662 ns ahead of the registers at the
-slow corner against the specification's 0.7 ns. The strict antenna check,
-an own check since f7b4039, marks 4 gates on 2 nets of the frozen layout
-(ratios 200.3 and 201.3) and 2 gates on 1 net of the narrowed one (200.1),
-against 200, none of them on an SRAM net. These misses stand in
-`signoff/pending`, so neither revision is signed off under the rule that
-one `make signoff` must give SIGNOFF PASS with every own check passing.
-Run W was built stage by stage in one build folder, not as one clean `make
-signoff`.
+**Current build, run X.** One clean `make signoff THREADS=12
+SIGNOFF_FLAGS=--record` ran at 24477db, with the SRAM clock hub beside
+the trunk's centre buffer, the ECO's SRAM steps reading the lead as the
+clock check does, and antenna diodes beside pins near the limit (run
+record SRAM clock lead and antenna margin, run X). It gave `SIGNOFF PASS
+aligner_narrow: 29 passed`, and every own check of `aligner_narrow`
+passed, the clock check's SRAM window and the strict antenna check
+included. It gave `SIGNOFF FAIL aligner: 27 passed; failed: antenna`:
+the ECO's antenna margin routed 54 nets again, and the router's repair
+left `cam_write_data[16]` at 361.13 on Metal2 against 200. The frozen
+revision's own checks passed apart from the strict antenna check (4 gates
+marked). Since 05ce1b5 the ECO keeps the margin's routes only when the
+router then reads no violation; that commit has not been laid out. The
+misses stand in `signoff/pending`, and neither revision is signed off
+under the rule that one `make signoff` must give SIGNOFF PASS on both
+with every own check passing.
 
-| `aligner`, run W | `aligner_narrow`, run W |
+| `aligner`, run X | `aligner_narrow`, run X |
 |---|---|
-| ![routed aligner, run W](runs/sram_diodes/aligner/layout.png) | ![routed aligner_narrow, run W](runs/sram_diodes/aligner_narrow/layout.png) |
+| ![routed aligner, run X](runs/sram_lead/aligner/layout.png) | ![routed aligner_narrow, run X](runs/sram_lead/aligner_narrow/layout.png) |
 
 **Release 1.0** is commit b2f5fb6, and it is signed off on both revisions
 with the notch rounded down: `signoff run --release` gave `SIGNOFF PASS
@@ -52,40 +50,40 @@ each buffer sized to its load, and the `axil_clk` and SRAM delay cells,
 the clock leaves, the late gates' delay cells and the early branches
 balanced, sized or lifted again on the routed database. Both
 configurations carry goals of `clock_power_mw` at most 13 mW and
-`power_mw` at most 62 mW. Run W meets both goals on `aligner` (57.21 and
-9.20 mW) and on `aligner_narrow` (57.41 and 9.13 mW).
+`power_mw` at most 62 mW. Run X meets both goals on `aligner` (57.22 and
+9.22 mW) and on `aligner_narrow` (57.56 and 9.29 mW).
 
 ## Targets and results
 
-Sign-off figures are run W's sign-off runs on both revisions, built at
-fdce20e (run record SRAM pin diodes, run W), each on the final database
-with extracted parasitics and 5 % OCV. Own-check figures are run W's own
-checks on those builds. Both revisions share one netlist,
+Sign-off figures are run X's sign-off runs on both revisions, one clean
+`make signoff` at 24477db (run record SRAM clock lead and antenna margin,
+run X), each on the final database with extracted parasitics and 5 % OCV.
+Own-check figures are run X's own checks on those builds. Both revisions share one netlist,
 so the function rows hold for both.
 
-| target | specification | `aligner`, run W | `aligner_narrow`, run W | source |
+| target | specification | `aligner`, run X | `aligner_narrow`, run X | source |
 |---|---|---|---|---|
-| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup +0.159 ns | setup +0.178 ns | sign-off `slack` |
+| core clock | 133 MHz (7.518 ns), slow corner, 5 % OCV | setup +0.086 ns | setup +0.190 ns | sign-off `slack` |
 | AXI4-Lite clock | 66.5 MHz, synchronous to `clk` | within the same figure | within the same figure | sign-off `slack` |
-| hold | uncertainty 50 ps, slow and fast | +0.043 ns fast, +0.109 ns slow | +0.016 ns fast, +0.129 ns slow | sign-off `slack` |
-| scan shift | 25 MHz | setup +14.96 ns, hold +0.051 ns | setup +15.40 ns, hold +0.042 ns | sign-off `slack`, mode `shift` |
+| hold | uncertainty 50 ps, slow and fast | +0.035 ns fast, +0.098 ns slow | +0.043 ns fast, +0.099 ns slow | sign-off `slack` |
+| scan shift | 25 MHz | setup +14.91 ns, hold +0.035 ns | setup +15.45 ns, hold +0.051 ns | sign-off `slack`, mode `shift` |
 | uncertainty, port budgets, modes | as the locked limits | `sdc`, `constrained`, `exceptions`, `corners` pass | the same pass | sign-off |
 | products per cycle | 16 to 32 | 16 | 16 | bench workload, sign-off `goals` |
 | site overhead | under 300 cycles | 29 cycles (18,525 - 18,496) | 29 cycles | bench workload, sign-off `goals` |
 | die area (bounding box) | frozen: at most 3,491,516 um2; narrowed: at most 3,282,024 um2 | 3,491,515 um2 | 3,278,370 um2 | sign-off `goals` |
 | cells | about 32,000 | 34,335 without buffers and ties (35,641 in all) | the same netlist | sign-off `size` |
-| utilization of the L | frozen 50 % at sizing; narrowed about 55 % (plan: 56.7 % placed) | 53.2 % placed, 54.2 % routed | 57.2 % placed, 58.3 % routed | own floorplan and clock checks |
-| clock tree | specification, Clocks and resets: spread 0.5 ns, SRAMs 0.7 to 1.3 ns ahead, `axil_clk` within 0.2 ns | spread 0.397 ns slow, 0.160 ns fast; SRAMs 0.777 to 0.876 ns ahead; `axil_clk` +0.018 ns; insertion 2.23 ns at slow | spread 0.392 ns slow, 0.178 ns fast; SRAMs 0.662 to 0.918 ns ahead at slow (missed), 0.275 to 0.424 ns at fast; `axil_clk` +0.030 ns; insertion 2.10 ns at slow | own clock check |
-| clock slew | 150 ps at typical | 127.6 ps | 131.0 ps | sign-off `clocks` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 0.502 of 0.595 ns, capacitance 282.8 of 300 fF | no pin over; worst slew 0.544 of 0.595 ns (`u_score_odd` `A_MEN`), capacitance 43.9 of 64 fF (`u_score_even` `A_DOUT[2]`) | sign-off `electrical` |
+| utilization of the L | frozen 50 % at sizing; narrowed about 55 % (plan: 56.7 % placed) | 53.2 % placed, 54.2 % routed | 57.2 % placed, 58.1 % routed | own floorplan and clock checks |
+| clock tree | specification, Clocks and resets: spread 0.5 ns, SRAMs 0.7 to 1.3 ns ahead, `axil_clk` within 0.2 ns | spread 0.386 ns slow, 0.165 ns fast; SRAMs 0.907 to 1.058 ns ahead at slow, 0.398 to 0.457 ns at fast; `axil_clk` +0.023 ns; latest register 2.43 ns at slow | spread 0.393 ns slow, 0.180 ns fast; SRAMs 0.842 to 0.979 ns ahead at slow, 0.368 to 0.427 ns at fast; `axil_clk` -0.037 ns; latest register 2.41 ns at slow | own clock check |
+| clock slew | 150 ps at typical | 130.9 ps | 135.6 ps | sign-off `clocks` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst slew 0.563 of 0.595 ns (`u_store0.u_img1` `A_MEN`), capacitance 268.1 of 300 fF | no pin over; worst slew 0.570 of 0.595 ns (`u_score_even` `A_MEN`), capacitance 279.5 of 300 fF | sign-off `electrical` |
 | parasitics | every loaded net extracted | met | met | sign-off `parasitics` |
-| power | reported; release 1.1 goal at most 62 mW | 57.21 mW | 57.41 mW | sign-off `power`, `goals` |
-| clock network power | reported; release 1.1 goal at most 13 mW | 9.20 mW | 9.13 mW | sign-off `clock_power_mw`, `goals` |
-| static IR drop | 3 % per rail, fed at the chip's 200 um rows | 0.144 % VDD, 0.085 % VSS | 0.197 % VDD, 0.183 % VSS | sign-off `ir` |
-| DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean, 0 antenna violations | the same | sign-off `drc`, `lvs`, `antenna` |
-| antennas, strict counting | the kit's limit of 200, a diffusion counting only from the metal that joins it | missed: 4 gates on 2 nets at 200.3 and 201.3 | missed: 2 gates on 1 net at 200.1 | own strict antenna check |
+| power | reported; release 1.1 goal at most 62 mW | 57.22 mW | 57.56 mW | sign-off `power`, `goals` |
+| clock network power | reported; release 1.1 goal at most 13 mW | 9.22 mW | 9.29 mW | sign-off `clock_power_mw`, `goals` |
+| static IR drop | 3 % per rail, fed at the chip's 200 um rows | 0.144 % VDD, 0.086 % VSS | 0.128 % VDD, 0.097 % VSS | sign-off `ir` |
+| DRC, LVS, antennas | clean | 0 markers (main rules), LVS clean; antenna missed: `cam_write_data[16]` at 361.13 on Metal2 against 200 | 0 markers (main rules), LVS clean, 0 antenna violations | sign-off `drc`, `lvs`, `antenna` |
+| antennas, strict counting | the kit's limit of 200, a diffusion counting only from the metal that joins it | missed: 4 gates, 2 at 362.1 (the net above) and 2 at 200.3 | passes: no marker in 31 rules | own strict antenna check |
 | netlist against RTL | equal | `rtl`, `equiv`, `gatesim` pass | `rtl`, `equiv`, `gatesim` pass | sign-off |
-| narrowed netlist frozen | logic, pins and pin order kept; only the 22 south pins move | - | `frozen`: 0 changes of logic, pins and order against run W's frozen database, 22 excepted south pins | sign-off `frozen`, own pin check |
+| narrowed netlist frozen | logic, pins and pin order kept; only the 22 south pins move | - | `frozen`: 0 changes of logic, pins and order against run X's frozen database, 22 excepted south pins | sign-off `frozen`, own pin check |
 | coverage, mutants | 90 % lines and branches; 85 % of mutants | lines 99.4 %, branches 98.5 %; 29 of 30 and 20 of 20 control mutants | the same | sign-off |
 | scan chains, reset | every chain shifts; no control output unknown after reset | 8 chains of 7,740 flops shift; 8 control outputs known on the RTL and the routed netlist | the same, on its own routed netlist | own checks |
 | hand-off LEF | origin at the die's corner, SIZE of the bounding box, the L on OVERLAP, notch free | passes | passes | own LEF check |
@@ -129,44 +127,37 @@ it was rounded up.
 
 ## Status
 
-Both revisions pass sign-off at fdce20e (run W), and neither is signed
-off: the strict antenna check marks gates on both, and the narrowed
-revision also misses the own clock check's SRAM window at the slow corner;
-these misses stand in `signoff/pending` with their figures. Release 1.0
-(above) is signed off on the notch rounded down. Runs T to V signed off
-both revisions at 3c8ebd9, before the strict check and the SRAM diodes
-(run record Shared SRAM hub net, run U).
+Neither revision is signed off at the current build, run X (24477db),
+one clean `make signoff`: `aligner_narrow` gave SIGNOFF PASS with every
+own check passing, and `aligner` failed sign-off's `antenna` check on one
+net and the strict antenna check; these stand in `signoff/pending` with
+their figures. The ECO's fix for them (05ce1b5) has not been laid out.
+Release 1.0 (above) is signed off on the notch rounded down. Runs T to V
+signed off both revisions at 3c8ebd9, before the strict check and the
+SRAM diodes (run record Shared SRAM hub net, run U).
 
-* `aligner`: `make OUT=build/aligner final views THREADS=8` at fdce20e;
-  the placement, tree and route came from the first try of the build,
-  whose ECO found no SRAM delay cells behind the diodes, and the ECO and
-  later stages were run again after the fix (`-o
-  build/aligner/6_route.odb`). `signoff run signoff/aligner.toml -j 4
-  --record` gave `SIGNOFF PASS aligner: 29 passed`. The own checks
-  passed, apart from the strict antenna check: scan shift, four-state
-  reset of the RTL and the routed netlist, the clock check at both
-  corners (`clk` spread 0.397 ns at slow, 0.160 ns at fast; SRAM clock
-  pins 0.777 to 0.876 ns ahead at slow), feed points, LEF and the
-  floorplan check (53.2 % placed). The strict antenna check marks 4 gates
-  on 2 nets.
-* `aligner_narrow`: `make narrow THREADS=8` at fdce20e from that frozen
-  final database. `signoff run signoff/aligner_narrow.toml -j 6 --record`
-  gave `SIGNOFF PASS aligner_narrow: 30 passed`. The own checks passed,
-  apart from the strict antenna check and the clock check at slow: scan
-  shift, four-state reset of the RTL and the routed netlist, the clock
-  check at fast, feed points, LEF, the narrowed floorplan check (57.2 %
-  placed) and the pin check (22 south pins moved in frozen order). The
-  clock check at slow reads `clk` spread 0.392 ns but
-  `u_store1.u_img0`'s SRAM clock pin 0.662 ns ahead against 0.7 ns, and
-  the strict antenna check marks 2 gates on 1 net.
-* Run W was not one clean `make signoff`. The last such run is run V, at
-  3c8ebd9.
+* `aligner`: `SIGNOFF FAIL aligner (not signed off): 27 passed; failed:
+  antenna` (`lock` not applicable in the clone). The own checks passed
+  apart from the strict antenna check: scan shift, four-state reset of
+  the RTL and the routed netlist, the clock check at both corners (`clk`
+  spread 0.386 ns at slow, 0.165 ns at fast; SRAM clock pins 0.907 to
+  1.058 ns ahead at slow), feed points and LEF; the floorplan check reads
+  53.2 % placed on its placement, which is run W's byte for byte.
+* `aligner_narrow`: `SIGNOFF PASS aligner_narrow: 29 passed` (`lock` not
+  applicable in the clone). Every own check passed: scan shift,
+  four-state reset of the RTL and the routed netlist, the clock check at
+  both corners (`clk` spread 0.393 ns at slow; SRAM clock pins 0.842 to
+  0.979 ns ahead at slow, 0.368 to 0.427 ns at fast), feed points, LEF,
+  the strict antenna check, the narrowed floorplan check (57.2 % placed)
+  and the pin check (22 south pins moved in frozen order).
+* The run took 3 h 51 min at `THREADS=12` on 15 cores, and ended with
+  exit status 2 for the frozen revision's two misses.
 
 **Frozen netlist.** The frozen revision's final database
 (`build/aligner/6_final.odb` as `make final` builds it) carries
 synthesis's logical netlist, unchanged since adacd4e.
 `signoff/aligner_narrow.toml` names that database as its `[frozen]` start
-and that synthesis netlist for `equiv`; in runs T, U and W `frozen` found
+and that synthesis netlist for `equiv`; in runs T, U, W and X `frozen` found
 0 changes of logic, pins and pin order against the frozen database of its
 build,
 beside the 22 south pins that the configuration excepts.
@@ -225,41 +216,36 @@ Open, and weaknesses:
   narrowed GDS (`make drc-extra-aligner_narrow`: 862 rules, 0 markers in
   nine marker files, 2,021 s). The SRAM macros are black boxes to them.
 * Not run: the density rules.
-* The strict antenna check (run W, 15 minutes on `aligner` at three
-  threads, 11 on `aligner_narrow` at four) marks 4 gates on 2 nets of
-  `aligner` (200.3 and 201.3) and 2 gates on a clock leaf net of
-  `aligner_narrow` (200.1), against 200 (`signoff/pending`). The marked
-  nets are not SRAM nets. The router's own check reads them under its
-  limit (`cam_write_data[15]` at 184 on Metal4 and `net16711` at 199 in
-  `aligner`, the clock leaf net at 199 in `aligner_narrow`), from the
-  abstract's gate areas, so no repair round touches them; the flow
-  repairs only nets that its check reads over the limit, and a margin on
-  that check was not tried.
-* Run W, `aligner`: setup at slow is +0.159 ns, from `lane_half` into
-  `LANE[11]`'s `shift_b` register; hold at fast is +0.043 ns, from
-  `u_store1.tpl_data[24]` into the SRAM's `A_DIN[24]`; both read from the
-  reports only.
-* Run W, `aligner_narrow`: the smallest SRAM lead at slow is 0.662 ns
-  (`u_store1.u_img0`), under its bound of 0.7 ns (`signoff/pending`).
-  The `clk` registers' mean came 0.09 ns earlier than in run U (2.30
-  against 2.40 ns on the ECO's extraction) and the SRAM branch only 0.07
-  ns, and the ECO had no delay cell left on that branch to take out and
-  both of its repeaters already at `sg13g2_buf_16`. Setup at slow is
-  +0.178 ns, from `lane_half` into `LANE[10]`; hold at fast is +0.016
-  ns, from `u_store0.tpl_data[47]` into the SRAM's `A_DIN[47]`; both
-  read from the reports only.
-* The ECO judges the clock on the flow's extraction, with the SDC's 5 %
-  derate and the slow corner's capacitance scale of 1.12, and reads a net
-  that it changes on its old extraction until the round routes it, so a
-  new route can move a branch that it did not judge: in run T the route
-  of the SRAM hub's net, made again after a swap on it, made every SRAM
-  branch later, `u_store0.u_tpl`'s by 0.09 ns (run record Shared SRAM hub
-  net, run U). Since 3c8ebd9 the ECO no longer swaps a buffer on a shared
-  net in its SRAM step, and its report gives the clock figures on the last
-  round's extraction, but no round acts on those figures. The clock
-  check's nominal extraction reads less SRAM lead than the ECO (0.743
-  against 0.830 ns for the smallest lead in run U), so the SRAM step's
-  bound of 0.8 ns on the ECO's reading lies near the check's 0.7 ns.
+* The strict antenna check (run X, 8 minutes on each revision at twelve
+  threads) marks 4 gates of `aligner`: 2 at 362.1 on Metal2, on
+  `cam_write_data[16]`, which sign-off's `antenna` check also fails, and 2
+  at 200.3 on Metal3 of another net (`signoff/pending`). The ECO's
+  antenna margin routed 54 nets again to put diodes beside pins near the
+  limit, those routes broke the rule on 7 nets, and five passes of the
+  router's repair left that one; its diodes do not protect the Metal2
+  piece that reaches the gate. Since 05ce1b5 the ECO keeps the margin's
+  routes only when the router then reads no violation, which on run X's
+  frozen build would have kept its last round's database, clean to the
+  router but not measured by the strict check. 05ce1b5 has not been laid
+  out.
+* Run X, `aligner`: setup at slow is +0.086 ns, from `lane_half` into
+  `LANE[15]`'s `product_sum_m1` register; hold at fast is +0.035 ns, from
+  `site_count[15]` into `s_axil_rdata[15]`; both read from the reports
+  only.
+* Run X, `aligner_narrow`: setup at slow is +0.190 ns, from `LANE[6]`'s
+  `carry_vector` into the adder tree; hold at fast is +0.043 ns, from
+  `u_store0.tpl_data[39]` into its SRAM; both read from the reports only.
+  The ECO's third round read setup at -1.363 ns once routed, on a reset
+  fanout chain whose repair it had estimated at +0.097 ns, and the sizing
+  stage mended it (+0.190 ns).
+* The ECO's SRAM steps read the lead as the clock check does, and in run
+  X both readings agree to the picosecond on both revisions. The rest of
+  the ECO judges the clock with the SDC's 5 % derate and the slow
+  corner's capacitance scale of 1.12, and reads a net that it changes on
+  its old extraction until the round routes it, so a new route can still
+  move a branch that it did not judge. The narrowed revision's smallest
+  lead, 0.842 ns at `u_store1.u_tpl`, is on a pin with no delay cell of
+  its own.
 * The ECO's `repair_design` counts an antenna diode as a load against
   Liberty's fanout limit of 8, where sign-off does not, and splits such a
   net with the smallest buffer (run record Notch rounded up, run S). The
