@@ -125,10 +125,23 @@ violation.
 **After run X (05ce1b5).** The ECO now keeps the margin's result only when
 the router then reads no antenna and no DRC violation; otherwise the last
 round's database, already written with its extraction, stands. The
-sizing rounds leave the margin out. This commit has not been laid out: on
-run X's frozen build it would have kept the last round's database, which
-the router read clean, and whether the strict check marks that one was
-not measured.
+sizing rounds leave the margin out. Trial Y ran 05ce1b5's ECO and the
+later stages on run X's frozen route database in a scratch folder, at 12
+threads (``make OUT=... -o .../6_route.odb final``, then ``make
+check-antenna``): its rounds repeated run X's, the margin again ended
+with one violation and was dropped (``antenna margin dropped: its routes
+leave violations, the last round's database stands``), and the strict
+check on that GDS reads::
+
+    GATE (538.14, 904.18) ratio 200.7 on Metal3, marked on 5 layers
+    GATE (538.14, 905.76) ratio 200.7 on Metal3, marked on 5 layers
+    ANTENNA FAIL: 2 gates over the limit, 0 other markers
+
+So 05ce1b5 keeps sign-off's ``antenna`` check clean on the frozen
+revision (the router reads no violation on that database; sign-off was
+not run on it) but does not clear the strict check there. The margin
+needs routes that do not break other nets, or diodes placed before
+detailed routing.
 
 Figures
 -------
@@ -229,7 +242,8 @@ The final databases' md5 sums begin ``f16a2b28619a`` (``aligner``) and
 Not run or unchecked
 --------------------
 
-* 05ce1b5 has not been laid out, so neither revision is signed off at it.
-  One clean ``make signoff`` at that commit or later is still owed.
+* 05ce1b5 has not been laid out in a ``make signoff``, so neither
+  revision is signed off at it; trial Y above shows that its frozen
+  revision would still miss the strict check.
 * The density rules were not run, and the extra DRC rules were not run on
   run X's layouts.

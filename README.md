@@ -225,9 +225,10 @@ Open, and weaknesses:
   router's repair left that one; its diodes do not protect the Metal2
   piece that reaches the gate. Since 05ce1b5 the ECO keeps the margin's
   routes only when the router then reads no violation, which on run X's
-  frozen build would have kept its last round's database, clean to the
-  router but not measured by the strict check. 05ce1b5 has not been laid
-  out.
+  frozen build keeps its last round's database, clean to the router, on
+  which the strict check still marks 2 gates at 200.7 (trial Y, run
+  record SRAM clock lead and antenna margin). 05ce1b5 has not been laid
+  out in a `make signoff`.
 * Run X, `aligner`: setup at slow is +0.086 ns, from `lane_half` into
   `LANE[15]`'s `product_sum_m1` register; hold at fast is +0.035 ns, from
   `site_count[15]` into `s_axil_rdata[15]`; both read from the reports
